@@ -1,0 +1,498 @@
+Exposure bank specification
+===========================
+
+The exposure bank keeps, for each of 512 accounts, the open notional, the
+buying power used and the net position in each traded symbol, and checks every
+new order against the account's limits before the gateway releases it. It takes
+one decoded order event every two cycles of the 805.66 MHz core clock (403
+million events per second) and answers each with a 16-bit verdict seven cycles
+later. It is one flat block, ``exposure_bank``, on ASAP7, with ten SRAM macros
+and about 50,000 placed instances, closed under the long-life grade's rules.
+
+What is seen at the ports, the event and verdict formats, the update and rule
+tables and the register map are in the interface note. This document gives the
+structure behind them and the reasons for it.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+   event_* --> input --> intake --> index ---> read ---> correct --> forward --> check --> verdict --> verdict_*
+               reg      (hash,     (arbiter,  (capture  (SEC-DED)   and add     (rules,    (encode)
+                         decode)    kill)      regs)                 (window)    commit)        |
+                                      |           ^                      ^          |           |
+                                      v           |                      |          v           v
+                               state, limits, positions SRAMs <----------+------ window <--- write-back
+                               symbol SRAMs (read one cycle early)
+
+   reg_* <--> handshake (reg_clk) <--> synchronizers <--> register map (clk)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+   * - intake
+     - ``event_intake``
+     - input and intake registers, field decode, malformed checks, set hash, repair slot choice
+   * - table access
+     - ``table_access``
+     - slot arbiters, write-back scheduling, initialization sweep, error injection, capture registers
+   * - multiplier
+     - ``notional_multiplier``
+     - 32 x 24 product in two stages, 40-bit fit flag
+   * - SEC-DED
+     - ``secded_encode``, ``secded_decode``
+     - (128,120) code, also shortened to (78,70) for symbol rows
+   * - hazard window
+     - ``hazard_window``
+     - last three committed rows of each row kind, forward select
+   * - update
+     - ``exposure_update``
+     - way match and choice, adds, range checks, margins
+   * - rules
+     - ``rule_unit``
+     - one compare and its reject counter, ``NUM_RULES`` instances
+   * - verdict
+     - ``verdict_merge``
+     - reason merge, commit select, way freeing, verdict register
+   * - register port
+     - ``reg_port``, ``reg_map``
+     - four-phase handshake across the crossing, registers, counters, kill bits, staging
+   * - wrappers
+     - ``sram_256x128``, ``sram_256x256``, ``sram_2048x39``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - macros, clock gates and synchronizers
+
+Pipeline
+--------
+
+An event is sampled into the input register at edge 0. Each row below is one
+cycle, and its result is registered at the edge of the same number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work
+   * - 0
+     - input
+     - event sampled from the port
+   * - 1
+     - intake
+     - fields decoded, malformed checks, set hash; the symbol SRAMs take their read address from the input register
+   * - 2
+     - index
+     - bank arbitration and repair slot; the state, limit and position SRAMs take their read addresses; kill bit, multiplier stage 1; symbol row captured beside its macros
+   * - 3
+     - read
+     - read data into capture registers beside the macros, multiplier stage 2; symbol row moved west
+   * - 4
+     - correct
+     - SEC-DED correction of every row, symbol row included; product ready
+   * - 5
+     - forward and add
+     - forward select from the window, way compares and choice on the forwarded word, 40-bit and 32-bit adds, range checks, limit and band margins
+   * - 6
+     - check
+     - rule compares, reason merge, commit select, way freeing; the commit enters the window
+   * - 7
+     - verdict
+     - verdict register drives the ports; SEC-DED encode of the committed rows
+   * - 8
+     - write-back
+     - committed rows written to the SRAMs, or at edge 9 when a read holds the port
+
+The verdict therefore leaves seven cycles after the event, five cycles inside
+the 12-cycle bound. One spare cycle is spent on the intake register before the
+reads, which gives the register port one cycle of look-ahead for repair
+commands (see Repair slots). The symbol row is read one cycle earlier than the
+other tables, straight from the input register, which gives its long path
+from the north-east corner a transport register without moving its use.
+Neither lies between a read and the forward select, so the time that a row is
+stale is unchanged and three window entries still suffice.
+
+The loop that sets the clock is the forward and check stages (edges 5 and 6).
+An event two cycles behind an event on the same row reaches the forward stage in the cycle after the first event's
+commit, so forward select, way choice, add, compare, reason merge and commit
+select must fit two cycles, with the select and add in the first. The check
+stage compares against margins (limit minus increment) prepared in the forward
+stage, so no add follows the forward select there. Margins, results and compares are
+sign-extended to 42 bits, so none wraps.
+
+Events that touch tables
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An event sampled while the tables are ready, and not malformed by its fields
+alone, reads its account state row, its limit row, its position set and its
+symbol row, and writes back its state row and position set whatever its
+verdict. The committed row is the updated row when the event is accepted and
+the forwarded old row when it is rejected, so a rejected event never writes
+stale data. An event answered not ready, or malformed by its fields, touches
+no table and commits nothing. A fill or cancel whose product does not fit 40
+bits is found only once the product is ready, so it reads and writes back its
+rows unchanged.
+
+The window forwards whenever a row matches one of its entries, whether or not
+the entry's write-back has landed, so a read always returns the value of the
+last three commits when the row is among them, and the SRAM word otherwise.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - macros
+     - word
+     - address
+   * - account state
+     - ``u_state_ram0``, ``u_state_ram1`` (``fakeram_256x128``)
+     - 120 data + 8 check
+     - bank = account[0], word = account[8:1]
+   * - account limits
+     - ``u_limit_ram0``, ``u_limit_ram1`` (``fakeram_256x128``)
+     - 120 data + 8 check
+     - as account state
+   * - position sets
+     - ``u_position_ram0`` to ``u_position_ram3`` (``fakeram7_256x256``)
+     - two ways of 120 data + 8 check, way 1 in bits 255:128
+     - bank = set[1:0], word = set[9:2]
+   * - symbol rows
+     - ``u_price_ram0`` (codeword bits 38:0), ``u_price_ram1`` (bits 77:39) (``fakeram7_2048x39``)
+     - 70 data + 8 check
+     - word = symbol
+
+In each codeword the data occupy the low bits and the eight check bits the top
+bits (bits 127:120 of a 128-bit word, bits 77:70 of a symbol row).
+
+Row layouts
+~~~~~~~~~~~
+
+.. list-table:: Account state row
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:0
+     - open notional, unsigned
+   * - 79:40
+     - buying power used, two's complement
+   * - 95:80
+     - open order count, unsigned
+   * - 119:96
+     - zero
+
+.. list-table:: Position way
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - valid
+   * - 9:1
+     - account
+   * - 20:10
+     - symbol
+   * - 52:21
+     - net position, two's complement
+   * - 84:53
+     - open buy quantity, unsigned
+   * - 116:85
+     - open sell quantity, unsigned
+   * - 119:117
+     - zero
+
+The limit and symbol row layouts are in the interface note.
+
+Set hash
+~~~~~~~~
+
+The position set of an account and symbol is::
+
+   set[9:0] = symbol[9:0] ^ {account[8:0], symbol[10]}
+
+For one symbol the accounts fall on 512 different sets, and for one account the
+symbols spread over all 1,024, two symbols to a set.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The code is a Hsiao code with eight check bits. Its 120 data columns are all
+8-bit values of odd weight three or more: the 56 of weight three in ascending
+order, then the 56 of weight five, then the 8 of weight seven. Data bit i uses
+column i, and check bit j is the parity of the data bits whose column has bit j
+set. The symbol rows use the first 70 columns.
+
+On a read the syndrome is the stored check bits XOR the check bits computed
+from the stored data:
+
+* zero: clean
+* a data column: that data bit is flipped back, correctable
+* weight one: a check bit is wrong, the data are used as read, correctable
+* anything else: uncorrectable
+
+With 120 data bits every odd syndrome is a column, so a triple error can be
+miscorrected, which is the usual limit of SEC-DED. An all-zero word is a clean
+codeword, which the initialization sweep writes. The poison word, zero data
+with check bits 0x03, has a syndrome of weight two.
+
+Slot arbitration
+~~~~~~~~~~~~~~~~
+
+Each macro has one port, so each bank decides every cycle between a read and a
+write. Event reads never wait. A write-back of state or positions is due at
+edge 8 of its event and moves to edge 9 when a read of the same bank is issued
+at edge 8. One cycle is always enough, because reads and write-backs each come
+at most once in two cycles and a read at edge 8 belongs to an event sampled at
+edge 6, after which no event can read at edge 9.
+
+Limit and symbol banks have no event write-back. Their register commits and
+scrub writes take a cycle in which the bank has no event read, commits first.
+A symbol bank is read at edge 1 of an event and a limit bank at edge 2.
+Writes to one table other than the sweep go one at a time.
+
+Scrub of limit and symbol rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A limit or symbol row that reads with a correctable error is written back
+corrected, and an uncorrectable one is written back as the poison word. The
+write waits in a single pending register for a free cycle of its bank. A
+pending write is dropped when a commit to the same row is made at any time
+from the row's read until the write, because the commit carries newer data. A
+second scrub that arrives while one is pending is dropped too. The row is then
+corrected again, and counted again, when it is next read.
+
+Hazard window
+-------------
+
+The window keeps the committed rows of the last three committing events or
+repairs, separately for account state (keyed by account) and for position sets
+(keyed by set index, holding the whole two-way word with a poison flag per
+way, so that an allocation and a freed way are seen too). An event that read a
+row before a write-back to it landed takes the youngest matching entry instead
+of its SRAM data. An entry also carries a poison flag, so a poisoned row stays
+poisoned while it is forwarded.
+
+Depth
+~~~~~
+
+Let event E be sampled at edge 0. It commits into the window at edge 6, and
+its write-back lands at edge 8, or at edge 9 when it is moved. A later event F
+sampled at edge k reads at edge k + 2 and forwards in the cycle from edge k + 4
+to edge k + 5.
+
+* F can first forward from E when k + 4 is at least 6, which holds for every
+  legal k of 2 or more.
+* F reads stale data when k + 2 is at most the write-back edge. With the
+  write-back at edge 8 that is k up to 6. The write-back moves to edge 9 only
+  when an event sampled at edge 6 reads at edge 8, and then no event is sampled
+  at edge 7, so again k is at most 6.
+* The last stale reader therefore forwards in the cycle from edge 10 to edge
+  11. Commits come at most once in two cycles, so the only commits after E
+  before that cycle are at edges 8 and 10, and E is still one of the last three
+  entries.
+
+Three entries are therefore enough. An assertion in ``hazard_window`` checks,
+in every run, that no event forwards past a write-back that has not landed.
+
+Repair slots
+~~~~~~~~~~~~
+
+A repair command from the register port passes down the pipeline like an
+event, so the window orders it with events. It needs the slots on both sides
+of its own to be empty, because an event one cycle behind a commit would
+forward before that commit is made. The command therefore takes the index
+stage only in a cycle when the intake register holds no event, the index stage
+held none in the cycle before, and the input register holds none, which is the
+event that would follow it. Under traffic at the full rate of one event in two
+cycles no such gap exists, and the command waits, unacknowledged, until one
+does.
+
+Initialization, errors and repair
+---------------------------------
+
+After the core reset is released, a sweep writes zero rows, with their check
+bits, to all ten macros. The 256-word macros finish after 256 cycles and the
+symbol macros after 2,048, and ``event_ready`` rises the cycle after. Zero
+limits and bands reject every new order until software loads them.
+
+The error-injection register acts in the write path of every table, after the
+encoder, so the testbench can exercise correction, poisoning and repair at the
+ports. A core reset clears it, and the sweep does not use it.
+
+Register port
+-------------
+
+The request crosses from ``reg_clk`` to ``clk`` through a two-flop
+synchronizer. ``reg_write``, ``reg_addr`` and ``reg_wdata`` are held by the
+requester and are captured in the core domain when the synchronized request is
+seen. The core performs the access and raises its acknowledge, which crosses
+back through a second two-flop synchronizer. Read data are held in the core
+domain until the request has dropped and are captured in the ``reg_clk``
+domain, one cycle before ``reg_ack`` rises, so every ``reg_`` output leaves
+from a ``reg_clk`` register. After a register port reset the request side waits
+for the core's acknowledge to drop before it passes a new request.
+
+The kill bits are 512 flops in the core domain, read at the index stage.
+
+Clocks, resets, scan and clock gating
+-------------------------------------
+
+``clk`` (1.2412 ns, the 25.78125 Gb/s lane rate over a 32-bit word) and
+``reg_clk`` (10 ns) are asynchronous. Their crossings are the two handshake
+synchronizers and the data they qualify, and are bounded by one core period in
+the constraints.
+
+Each domain has a reset synchronizer with asynchronous assertion and
+synchronous release, bypassed by ``test_mode``. Every other flop has a
+synchronous reset or none. Every clock gate's enable includes its domain's
+synchronized reset, so that a gated register still sees the reset.
+
+Every flop except the reset synchronizers is a scan flop. There are sixteen
+chains of at most 1,000 flops shifting at 10 ns: fifteen on ``clk`` and one on
+``reg_clk``, stitched by placement. A synchronizer's first stage is followed
+directly by its second stage in the chain, and no chain ends on a first stage.
+Each pipeline stage, window entry, counter bank and staging register is clock
+gated by its valid or enable through ``clock_gate``, a wrapper around
+``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+with ``scan_en`` and ``test_mode`` high.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic cells
+     - of which flops
+   * - intake, hash, kill bits, arbiters, initialization
+     - 3,500
+     - 700
+   * - multiplier 32 x 24, two stages
+     - 2,500
+     - 150
+   * - SEC-DED decode (7 words) and encode (5 words)
+     - 9,000
+     -
+   * - hazard windows, forward select, way choice, adds
+     - 6,500
+     - 1,200
+   * - 12 rule units with counters
+     - 8,000
+     - 900
+   * - verdict merge, counters, register port and map
+     - 6,500
+     - 1,550
+   * - pipeline and capture registers
+     - 8,000
+     - 6,000
+   * - total at synthesis, buffers aside
+     - 44,000
+     - 10,500
+
+Trees, hold buffers and repair add about 6,000 cells. Each rule unit is about
+650 cells, so ``NUM_RULES`` moves the total by about 5% either way from 12. The
+count is set from the first synthesis to come nearest 50,000 placed instances.
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.2 times as wide as it is tall, at 52%
+starting utilization counted as standard cells, taps and macros over the core
+less the keep-out. The macros take 23,564 um2 (four 16.72 x 84 um, four 33.25
+x 84 um and two 20.33 x 166.6 um). With about 6,800 um2 of cells the core is
+about 266 x 222 um.
+
+* West edge, middle 120 um: ``event_``, ``verdict_`` and ``rst_n`` on M4, and
+  ``clk`` on M6 with the root buffer beside it. The intake, multiplier, hazard
+  windows, adds, rules and verdict register sit in the west third, beside these
+  pins.
+* North edge, west part: the ``reg_`` pins on M5 above the register port logic
+  and its synchronizers.
+* South edge, west part: the 34 ``scan_`` and ``test_mode`` pins.
+* Macros are in R0 or MY, so that their M4 pins, all on one vertical edge, face
+  the logic or a shared channel. Two rows of four 84 um macros fill the middle
+  and east: the north row holds state 0, positions 0 and 1 and limits 0, the
+  south row state 1, positions 2 and 3 and limits 1, with the tables of the
+  loop nearest the logic. The symbol pair stands flush with the north-east
+  corner, the two macros facing each other across a shared channel, and its
+  buses leave westward only within the band of the central channel.
+* A horizontal channel of about 50 um between the rows holds the capture
+  registers and decoders and carries the buses west.
+* The thermal and aging monitor takes the south-east 30 x 30 um, with
+  placement and routing blockages on M1 to M7. No bus runs within 25 um of it,
+  so that the clock trunk has M6 and M7 there.
+
+The power grid has M1 and M2 rails, M5 straps joined to an M8 and M9 mesh by
+via stacks, and M5 straps over each macro to its M4 supply pins. M6 and M7
+carry no straps and are left to the clock trunk and the long buses. M8 and M9
+cross the keep-out.
+
+The core clock enters on the west edge. A trunk with a non-default rule runs
+on M6 and M7 from the root buffer to branch buffers in the west logic, the
+central channel and the macro rows, and the leaf trees below use M2 to M5. The
+SRAM clock pins hang on a branch of their own, placed early enough to meet the
+macros' 50 ps input hold without long buffer chains.
+
+Timing and power budgets
+------------------------
+
+At SS, 0.63 V and 100 C the cells are derated 11% late (5% variation and 6%
+aging) and 5% early, nets 5% both ways, and the SRAMs, which have a typical
+view only, 16% late and 10% early. At FF the aging derate is left out. Setup
+uncertainty is 37 ps and hold uncertainty 8 ps. Data nets are limited to 100 ps
+transition and clock nets to 60 ps.
+
+The SRAM read data arrive about 253 ps after the clock (218 ps derated by
+16%), so the read stage only moves them into a capture register. The correct
+stage then has about 900 ps for SEC-DED. Of the 1,241 ps period, the forward
+select, way choice and add of stage 5 take about 840 ps at SS.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - budget
+   * - ``event_`` inputs
+     - 500 ps after the mean clock arrival
+   * - ``verdict_`` and ``event_ready`` outputs
+     - 560 ps before the next mean clock arrival
+   * - ``reg_`` ports
+     - 5 ns each way on ``reg_clk``
+   * - ``scan_`` ports and ``test_mode``
+     - 40% of the period
+   * - drive and load
+     - ``BUFx4_ASAP7_75t_R``, 10 fF
+
+Macro power is 1.2 mW per 256x128, 2.0 mW per 256x256 and 1.5 mW per 2048x39,
+15.8 mW in all, and the logic is estimated at 40 mW at SS. The static drop
+limit is 2% per rail (12.6 mV at 0.63 V), fed from the M9 straps. When the
+block sits in a chip, the chip's own drop adds to this, so the chip's budget
+must leave the block its 2%.
+
+SLVT cells stay under 28% of all cells, and at least 90% of the clock trunk
+wire length, counted from the port, lies on M6 and M7.
+
+Verification
+------------
+
+The reference model (``model/exposure_model.py``) follows this document and
+the interface note, and generates the expected verdicts for the testbench's
+cases. The testbench is self-checking and written from the interface note.
+Its workload run offers an event every two cycles with random same-account
+and same-set hazards, prints ``FIGURE events_per_kcycle`` as 1000 x (verdicts
+- 1) / (cycles from the first verdict to the last), and prints the largest
+event-to-verdict latency as ``FIGURE latency_cycles``. Other runs cover
+back-to-back hazards on every row kind, rules at their limits, register port
+traffic, error injection and repair, and each reset alone in mid-traffic with
+an access in the first cycle after it ends.
