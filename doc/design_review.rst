@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan of the exposure bank was reviewed twice against the requirements
+alone, before design work, by working concrete cases through it. Each fault
+below was shown by a failing case. The table gives the fix now in the
+specification and the test or run that covers it. Tests are named as
+``RUN/CASE``, where RUN is the testbench run (``+test=RUN``) and CASE the case
+name in the case generator.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Account 5 at 1,000. A new buy of 200 is accepted and commits 1,200. B, two cycles later, forwards 1,200, fails rule 5 and commits its stale read of 1,000, which C then forwards.
+     - serious
+     - a rejected event commits the forwarded old row
+     - ``hazards/accept_reject_accept`` at gaps 2, 3 and 4
+   * - 2
+     - A allocates way 0 of set S and commits. B on the same pair, or another pair of S, two cycles later compares tags on its stale read, sees way 0 free and duplicates or overwrites A's way.
+     - serious
+     - tag compares and the free-way choice use the forwarded word in the forward stage
+     - ``hazards/same_set_allocation`` at gaps 2 to 6, with a full set
+   * - 3
+     - A new buy of 3 at 1.5 adds a rounded 4, three fills of 1 take 1 each, and 1 of open notional is left with no order open.
+     - serious
+     - prices in integer ticks, N exact, a new order whose N does not fit 40 bits is rejected
+     - ``rules/partial_fills_to_zero``
+   * - 4
+     - A flat account with long limit 20,000 buys 25,000. The margin wraps modulo 2^40 and passes. A sell fill takes buying power used below zero, and every buy is then blocked.
+     - serious
+     - buying power used and net position are two's complement, results and limits compared signed at 42 bits
+     - ``rules/limits_at_edges`` from zero, negative and near-full accumulators
+   * - 5
+     - A double error on account 5 rejects the event, but the write-back re-encodes the damaged data, and three commits later events pass on corrupt state.
+     - serious
+     - the row is written back as the poison word, its table and address are captured, and a register command repairs it through the pipeline
+     - ``ecc/double_error_persists_and_repair``
+   * - 6
+     - Upstream sends an event every two cycles from the release of ``rst_n``, and the events offered during the 2,048-cycle sweep get no verdict.
+     - serious
+     - each is answered not ready at the normal latency and touches no table
+     - ``init/events_during_sweep``, ``reset_core/first_cycle_event``
+   * - 7
+     - A window entry holding account 5 keeps its valid bit through a core reset, because no commit opens its clock gate, and the first event after the sweep forwards the old value.
+     - serious
+     - every clock gate's enable includes the synchronized reset
+     - ``reset_core/window_cleared``
+   * - 8
+     - A cancel empties way 0, but the window entry still shows it valid, so a new pair on the set is rejected within six cycles and accepted later.
+     - serious
+     - the way is freed by the commit select, so the window and the SRAM hold the same word
+     - ``hazards/free_then_allocate`` at gaps 2 to 8
+   * - 9
+     - Seven chains of 1,000 flops hold 7,000 flops against about 10,500 core flops.
+     - serious
+     - sixteen chains, fifteen on ``clk`` and one on ``reg_clk``
+     - scan shift simulation through every chain, with chain lengths reported
+   * - 10
+     - With the band rules at 9 and 10, ``NUM_RULES`` of 8 leaves the symbol table, its decoder and its sweep serving nothing.
+     - serious
+     - the band rules are 3 and 4
+     - synthesis at the chosen count reports every unit present
+   * - 11
+     - The symbol pair along the east edge from y 32 um sends its buses across the keep-out corner on M6, where the clock trunk needs room.
+     - serious
+     - the pair is flush with the north-east corner, its buses leave within the central channel, no bus within 25 um of the keep-out
+     - trunk-share script and the congestion map after routing
+   * - 12
+     - A root buffer in the central channel leaves a 140 um M4 net from the west-edge clock pin, cutting the trunk share to about 80% counted from the port.
+     - serious
+     - ``clk`` on M6 with the root buffer beside the pin
+     - trunk-share script, counting from the port
+   * - 13
+     - Two stages added between the read and the forward select keep a row stale longer, and an event eight cycles behind finds the entry evicted.
+     - serious
+     - spare cycles go before the reads or after the check; the depth proof is in the specification
+     - the missed-write assertion in the hazard window, in every run, under ``workload``
+   * - 14
+     - Limit and symbol rows have no event write-back, so a single error is counted again on every read.
+     - minor
+     - a corrected row is written back in the next free cycle; acks, fills and cancels ignore limit and symbol errors
+     - ``ecc/single_error_each_table``
+   * - 15
+     - The error-injection mask survives a core reset, and the sweep's first write takes it.
+     - minor
+     - a core reset clears the mask and the sweep does not use it
+     - ``reset_core/config_cleared``
+   * - 16
+     - Stitching by placement can separate a synchronizer's two stages or end a chain on a first stage.
+     - minor
+     - a first stage is followed directly by its second stage, and no chain ends on one
+     - the floorplan and scan check on the placed design
+   * - 17
+     - The missed-write check cannot live in the testbench, which may not reach inside the design.
+     - minor
+     - an assertion in the hazard window
+     - every run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An account short 1,000 with a long limit of 100 buys 500 to cover. Its result is -500, under the limit, but the margin 100 - 500 is negative and a rule that rejects on a negative margin refuses it.
+     - serious
+     - rules compare the signed result with the limit; no rule looks at the margin's sign
+     - ``rules/short_cover_buy``
+   * - S2
+     - Three sells of N = 2^38, each filled before the next, take buying power used to -3 x 2^38, which wraps in 40 bits.
+     - serious
+     - range checks that no mask turns off: the new values stay in range, and a new order keeps buying power used minus open notional, and the net position with its open quantities, inside their fields
+     - ``rules/three_sells_wrap``, ``rules/product_over_40_bits``
+   * - S3
+     - An event reads a limit row with a single error, software commits a new row, and the event's scrub then writes the old row over it.
+     - serious
+     - a pending scrub or poison write is dropped when a commit to the same row is made after the read
+     - ``ecc/scrub_races_commit``
+   * - S4
+     - Events three cycles apart leave one empty slot, which a repair takes. The next event is one cycle behind the repair and forwards before the repair commits, so the repair is undone.
+     - serious
+     - an intake register ahead of the reads lets a repair see the next event, and a repair enters only with empty slots on both sides
+     - ``ecc/repair_between_events``
+   * - S5
+     - The sign-off limits carry only 5% derates and one 100 ps slew limit, so a path that passes at 5% but fails with the 11% grade derate, or a clock net at 80 ps, would pass.
+     - serious
+     - the committed constraints carry the 11% late derate at the slow corner and 60 ps on clock paths, and sign-off times the layout with them
+     - the sign-off timing and electrical checks, which read the committed constraints
+   * - S6
+     - A fixed check pattern written over arbitrary data decodes as correctable for about half of all data values, so a poisoned row can come back as valid.
+     - serious
+     - the poison word is zero data with check bits 0x03, whatever the data were
+     - ``ecc/poison_word_arbitrary_data``
