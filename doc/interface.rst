@@ -420,7 +420,7 @@ port reset changes none.
      - ``STATUS``
      - R
      - 0
-     - [0] tables ready, [1] repair pending, [2] injection armed, [12:8] ``NUM_RULES``
+     - [0] tables ready, [12:8] ``NUM_RULES``
    * - 0x0001
      - ``RULE_ENABLE``
      - RW
@@ -501,7 +501,10 @@ The table codes in ``INJECT`` and ``ERROR_CAPTURE`` are 0 account state, 1
 account limits, 2 position sets and 3 symbol rows. The address in
 ``ERROR_CAPTURE`` is the account, the set index or the symbol. Counters
 saturate at 2^32 - 1. The ``RULE_SHIFT``, ``GLOBAL_LIMIT`` and ``REASON_COUNT``
-registers of rules that are not built read as zero and ignore writes. ``REASON_COUNT`` 0 counts accepted events and
+registers of rules that are not built read as zero and ignore writes, and so
+do ``RULE_SHIFT`` 3 and 4, because the band rules take no limit field. Since
+requests are served only once the tables are ready, ``STATUS`` [0] always
+reads 1 through the port. ``REASON_COUNT`` 0 counts accepted events and
 ``REASON_COUNT`` 17 counts events answered not ready.
 
 Register port handshake
@@ -580,6 +583,8 @@ Where requests meet
      - the counter reads zero, and that increment is lost
    * - an uncorrectable read and a write to ``ERROR_CAPTURE`` in the same cycle
      - the new capture is kept
+   * - a write to ``INJECT`` and the write that uses the earlier arming in the same cycle
+     - the earlier flip is applied, and ``INJECT`` takes the written value, armed bit included
    * - ``INJECT`` armed and two writes to its table in one cycle
      - cannot happen: writes to one table other than the sweep go one at a time
    * - the core reset and traffic
@@ -605,4 +610,7 @@ request is not passed to the core until the core has dropped its acknowledge
 of the old one. Events are not affected by the register port reset.
 
 A core reset during a register request holds the request until the core is
-ready again, and then carries it out against the reset registers.
+ready again, and then carries it out against the reset registers. This holds
+also when the core had completed the access but its acknowledge had not yet
+reached ``reg_ack``, so such a write is made twice, once before and once after
+the reset.

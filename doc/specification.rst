@@ -311,9 +311,10 @@ of its own to be empty, because an event one cycle behind a commit would
 forward before that commit is made. The command therefore takes the index
 stage only in a cycle when the intake register holds no event, the index stage
 held none in the cycle before, and the input register holds none, which is the
-event that would follow it. Under traffic at the full rate of one event in two
-cycles no such gap exists, and the command waits, unacknowledged, until one
-does.
+event that would follow it. A repair therefore needs a gap of four cycles or
+more between two events. With events every two or three cycles no such gap
+exists, and the command waits, unacknowledged, until one does, so software
+pauses order flow on the account's gateway lane to repair a row.
 
 Initialization, errors and repair
 ---------------------------------
@@ -335,10 +336,16 @@ synchronizer. ``reg_write``, ``reg_addr`` and ``reg_wdata`` are held by the
 requester and are captured in the core domain when the synchronized request is
 seen. The core performs the access and raises its acknowledge, which crosses
 back through a second two-flop synchronizer. Read data are held in the core
-domain until the request has dropped and are captured in the ``reg_clk``
-domain, one cycle before ``reg_ack`` rises, so every ``reg_`` output leaves
-from a ``reg_clk`` register. After a register port reset the request side waits
-for the core's acknowledge to drop before it passes a new request.
+domain until the request has dropped. They are captured in the ``reg_clk``
+domain when the synchronized acknowledge is seen and copied to ``reg_rdata`` as
+``reg_ack`` rises one cycle later, so every ``reg_`` output leaves from a
+``reg_clk`` register and ``reg_rdata`` is zero while ``reg_ack`` is low.
+
+After a register port reset the request side waits for the core's acknowledge
+to drop before it passes a new request. A commit or repair can wait in the
+core for a long time, so the core also notes a request that drops while its
+access is in progress. That access still completes but raises no acknowledge,
+and the next request is captured afresh.
 
 The kill bits are 512 flops in the core domain, read at the index stage.
 
