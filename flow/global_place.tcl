@@ -1,0 +1,28 @@
+source flow/lib.tcl
+source flow/settings.tcl
+source flow/scan.tcl
+flow::start global_place floorplan
+flow::layers
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+
+# SCAN STITCH
+scan::stitch $core_chains $max_chain_length
+
+# SECOND PLACEMENT
+# Starts from the first, so that the chains keep their order by location. The placer weights nets by timing
+# but adds no buffers: its own repair more than doubled the buffers that the repair below needs.
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $place_density
+
+# BUFFER TREES
+# scan_en, the resets and the other wide nets get their trees here, so that this netlist times sensibly.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# CHECKS
+flow::check_constrained
+flow::check_macros [flow::macro_names] {R0 MY}
+flow::check_supplies 0
+flow::report_timing global_place
+flow::save global_place

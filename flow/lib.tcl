@@ -1,0 +1,269 @@
+namespace eval flow {}
+
+# SESSION
+proc flow::start {stage {from ""}} {
+    set ::flow::stage $stage
+    set ::flow::dir $::env(FLOW_DIR)
+    set ::flow::reports $::flow::dir/reports
+    file mkdir $::flow::reports
+    set_thread_count $::env(FLOW_THREADS)
+
+    foreach lef [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
+        read_lef $lef
+    }
+    # Stages from the clock tree on time a scene for each corner, with the constraints of its own corner role,
+    # so that hold at the fast corner goes without the aging derate.
+    set ::flow::corners slow
+    if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+        set ::flow::corners $::env(FLOW_CORNERS)
+    }
+    set read {}
+    foreach corner $::flow::corners {
+        foreach lib $::env(KIT_[string toupper $corner]_LIBS) {
+            if {$lib ni $read} {
+                read_liberty $lib
+                lappend read $lib
+            }
+        }
+    }
+
+    if {$from eq ""} {
+        read_verilog $::env(FLOW_NETLIST)
+        link_design $::env(FLOW_TOP)
+    } else {
+        read_db $::flow::dir/$from.odb
+    }
+
+    set_dont_use $::flow::dont_use
+    flow::read_constraints
+    if {[llength $::flow::corners] > 1} {
+        foreach corner $::flow::corners {
+            define_scene $corner -mode $corner -liberty $::env(KIT_[string toupper $corner]_LIBS)
+        }
+    }
+    source $::env(KIT_SET_RC)
+    flow::hook after_setup
+}
+
+# Runs a step of the layout tool's own, when its hooks file has one.
+proc flow::hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [llength [info commands ::hooks::$name]] == 0 && ![info exists ::flow::hooks_read]} {
+        set ::flow::hooks_read 1
+        source $::env(FLOW_HOOKS)
+    }
+    if {[llength [info commands ::hooks::$name]]} {
+        ::hooks::$name
+    }
+}
+
+proc flow::layers {} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
+}
+
+proc flow::macro_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+proc flow::save {stage} {
+    write_db $::flow::dir/$stage.odb
+    write_def $::flow::dir/$stage.def
+    write_verilog $::flow::dir/$stage.v
+}
+
+proc flow::fail {message} {
+    puts "FLOW FAIL: $message"
+    exit 1
+}
+
+# CONSTRAINTS
+# A query in the SDC that finds nothing stops the flow, because the constraint it belongs to would silently
+# be lost. The queries are wrapped only while the file is read.
+proc flow::read_constraints {} {
+    set ::sdc_mode layout
+    set ::sdc_role slow
+    if {[info exists ::env(FLOW_SDC_MODE)]} {
+        set ::sdc_mode $::env(FLOW_SDC_MODE)
+    }
+    set ::flow::empty_queries {}
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query ::flow::plain_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::flow::plain_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                lappend ::flow::empty_queries "QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set status 0
+    if {[llength $::flow::corners] > 1} {
+        foreach corner $::flow::corners {
+            set ::sdc_role $corner
+            set status [catch {read_sdc -mode $corner $::env(FLOW_SDC)} message]
+            if {$status} {
+                break
+            }
+        }
+    } else {
+        set status [catch {read_sdc $::env(FLOW_SDC)} message]
+    }
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query {}
+        rename ::flow::plain_$query ::$query
+    }
+    if {$status} {
+        flow::fail "constraints: $message"
+    }
+    if {[llength $::flow::empty_queries]} {
+        flow::fail "constraints match nothing: [join $::flow::empty_queries {; }]"
+    }
+}
+
+# Unconstrained endpoints and unclocked registers stop the flow.
+proc flow::check_constrained {} {
+    with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+    set report $::flow::reports/$::flow::stage.check_setup.rpt
+    set channel [open $report w]
+    puts $channel $text
+    close $channel
+    if {[string trim $text] ne ""} {
+        flow::fail "timing setup is incomplete, see $report"
+    }
+}
+
+# REPORTS
+proc flow::report_timing {stage} {
+    set report $::flow::reports/$stage.timing.rpt
+    set channel [open $report w]
+    foreach command {
+        {report_tns -digits 1}
+        {report_wns -digits 1}
+        {report_worst_slack -max -digits 1}
+        {report_worst_slack -min -digits 1}
+        {report_checks -path_delay max -group_path_count 10 -format end}
+        {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1}
+        {report_checks -path_delay min -group_path_count 3 -digits 1}
+        {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+        {report_design_area}
+    } {
+        puts $channel "### $command"
+        with_output_to_variable text $command
+        puts $channel $text
+    }
+
+    # Clock gate enables
+    set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+    if {[llength $enables]} {
+        puts $channel "### clock gate enables"
+        with_output_to_variable text {report_checks -path_delay max -to $enables -format end -group_path_count 5}
+        puts $channel $text
+    }
+    close $channel
+    puts "$stage: worst setup slack [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+}
+
+# CHECKS
+# Every macro is placed and fixed, inside the core, on the manufacturing grid, in an allowed orientation, and
+# clear of the other macros.
+proc flow::check_macros {names orientations} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {![$inst isFixed]} {
+            flow::fail "macro $name is not fixed"
+        }
+        if {[$inst getOrient] ni $orientations} {
+            flow::fail "macro $name is in [$inst getOrient], not one of $orientations"
+        }
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            flow::fail "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] ox oy
+        if {$ox % $grid || $oy % $grid} {
+            flow::fail "macro $name is off the manufacturing grid"
+        }
+        foreach {other a0 b0 a1 b1} $boxes {
+            if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+                flow::fail "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+    puts "checks: [llength $names] macros legal"
+}
+
+# Every supply pin of every cell is on its supply net, and each supply net is one connected grid. Before
+# legalization the grid is checked without the cells, whose pins are not on the rails yet.
+proc flow::check_supplies {{legal 1}} {
+    set block [ord::get_db_block]
+    set loose 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr loose
+                if {$loose <= 10} {
+                    puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$loose} {
+        flow::fail "$loose supply pins are unconnected"
+    }
+    foreach net {VDD VSS} {
+        set options [expr {$legal ? {} : {-floorplanning}}]
+        if {[catch {check_power_grid -net $net {*}$options -error_file $::flow::reports/$::flow::stage.$net.grid.rpt} message]} {
+            flow::fail "supply net $net: $message"
+        }
+    }
+    puts "checks: supplies connected"
+}
+
+# Utilization as the floorplan counts it: standard cells and taps and macros over the core less the keep-out.
+proc flow::report_utilization {keepout_size} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {![$master isFiller]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set free [expr {$core_area - $keepout_size * $keepout_size}]
+    set utilization [expr {100.0 * ($cells + $macros) / $free}]
+    puts [format "utilization: %.1f%% (cells and taps %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
+        $utilization $cells $macros $free]
+    return $utilization
+}
+
+# CLOCK TRUNK
+# The nets that the clock tree stage gave the trunk rule.
+proc flow::trunk_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
