@@ -17,3 +17,8 @@ TOOL_FILES := $(SYNTH_SCRIPT) $(PNR_HOOKS) tools/tools.mk tools/eqcheck.py
 
 # run_eqcheck: builds the reference and the job, and proves a netlist against the RTL.
 run_eqcheck = $(PYTHON) tools/eqcheck.py
+
+# run_sim and run_gate_sim: the simulator command for RTL and for a netlist with the kit's cell models, with
+# {files} for a file list and {top} for the top module. Netlists run without their cells' specify blocks.
+run_sim = $(SIM_TOOL) sim -f {files} --top {top} --timescale 1ns/1ps
+run_gate_sim = $(SIM_TOOL) sim -f {files} --top {top} --timescale 1ns/1ps -nospecify
