@@ -35,7 +35,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=hazards", "+test=rules", "+test=regport",
+                 "+test=ecc", "+test=reset_core", "+test=reset_reg", "+test=init"]
   },
   "spec": "doc/specification.rst",
   "model": "model/exposure_model.py",

@@ -404,7 +404,8 @@ Register map
 ------------
 
 Registers are 32 bits wide at 16-bit word addresses. Unlisted addresses read as
-zero and ignore writes, and every request is acknowledged. Bits not listed
+zero and ignore writes, write-only registers read as zero, and every request
+is acknowledged. ``reg_rdata`` is zero on the acknowledge of a write. Bits not listed
 read as zero. A core reset sets every register to its reset value; the register
 port reset changes none.
 
@@ -532,9 +533,12 @@ Table errors and repair
 Every table word carries SEC-DED check bits. A single-bit error is corrected
 and counted in ``CORRECTED_COUNT``. An uncorrectable read is counted in
 ``UNCORRECTABLE_COUNT``, and its table and address are captured in
-``ERROR_CAPTURE``. Each codeword read by an event counts once: the state row,
-the limit row, each way of the position set and the symbol row. Reads made by
-a repair command are neither counted nor captured.
+``ERROR_CAPTURE``. Each codeword read from an SRAM by an event counts once:
+the state row, the limit row, each way of the position set and the symbol row,
+also when the hazard window then replaces the row. When one event reads
+several uncorrectable codewords, ``ERROR_CAPTURE`` takes the first in the
+order state, limits, positions, symbols. Reads made by a repair command are
+neither counted nor captured.
 
 Account state and position rows are written back after every event that read
 them, so a corrected row is scrubbed. A corrected limit or symbol row is
@@ -553,9 +557,10 @@ of the next write to the chosen table after it is armed, and then clears
 bit number beyond the word flips nothing. Event write-backs, scrubs, poison
 write-backs, repairs and commits all count as writes; the initialization sweep
 does not. Note that the window described in the specification keeps the rows
-of the last three committed events, so an error written into a state row or
-position set is first seen by an event that comes after three other events
-that read tables.
+of the last three commits of each kind, so an error written into a state row
+or position set is first seen by an event that comes after three other events
+that read tables. Every event that reads tables commits both kinds, and a
+repair commits only its own kind.
 
 Where requests meet
 -------------------
