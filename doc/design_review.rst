@@ -141,8 +141,8 @@ Second review
    * - S5
      - The sign-off limits carry only 5% derates and one 100 ps slew limit, so a path that passes at 5% but fails with the 11% grade derate, or a clock net at 80 ps, would pass.
      - serious
-     - the committed constraints carry the 11% late derate at the slow corner and 60 ps on clock paths, and sign-off times the layout with them
-     - the sign-off timing and electrical checks, which read the committed constraints
+     - the committed constraints carry the 11% late derate at the slow corner (16% on the SRAMs) and 60 ps on clock paths, and sign-off times and checks the extracted layout with them
+     - ``make grade-rules``, which reads the constraints as the sign-off read them in every mode and corner and fails below 1.11, 1.16 or above 60 ps; it runs in CI and in ``make signoff``
    * - S6
      - A fixed check pattern written over arbitrary data decodes as correctable for about half of all data values, so a poisoned row can come back as valid.
      - serious
