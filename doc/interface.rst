@@ -301,7 +301,7 @@ Rules
 -----
 
 Rules apply to new orders only. Rule k is built when k is at most the
-parameter ``NUM_RULES`` (12 in this design) and is checked when bit k - 1 of
+parameter ``NUM_RULES`` (16 in this design) and is checked when bit k - 1 of
 ``RULE_ENABLE`` is also set. Each rule compares a result, computed from the
 account's state before the order, with a limit, and fails when the result is
 greater. All arithmetic is exact and signed, so a negative result passes.

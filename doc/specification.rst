@@ -394,7 +394,7 @@ Sizes
    * - hazard windows, forward select, way choice, adds
      - 6,500
      - 1,200
-   * - 12 rule units with counters
+   * - rule units with counters (12 planned)
      - 8,000
      - 900
    * - verdict merge, counters, register port and map
@@ -407,9 +407,40 @@ Sizes
      - 44,000
      - 10,500
 
-Trees, hold buffers and repair add about 6,000 cells. Each rule unit is about
-650 cells, so ``NUM_RULES`` moves the total by about 5% either way from 12. The
-count is set from the first synthesis to come nearest 50,000 placed instances.
+The table is the plan's estimate, with 12 rule units. Trees, hold buffers and
+repair were expected to add about 6,000 cells.
+
+Rule count
+~~~~~~~~~~
+
+``NUM_RULES`` is set from the first synthesis so that the placed block comes
+nearest 50,000 instances. The first synthesis, at 12 rules, gave 33,450 cells
+with 7,026 registers, about three quarters of the estimate, and its routed
+layout held 44,721 placed cells (fill, decap and taps aside). Layout therefore
+multiplies the synthesized count by about 1.34 here, mostly through the
+buffers that hold every data net under 100 ps. At 16 rules synthesis gives
+36,751 cells, about 890 more for each rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_RULES``
+     - synthesized cells
+     - placed cells, expected
+   * - 8
+     - about 29,900
+     - about 40,100
+   * - 12
+     - 33,450
+     - 44,721 (routed)
+   * - 16
+     - 36,751
+     - about 49,300
+
+We therefore build all 16 rules, the most the plan allows. The block stays
+somewhat under 50,000 instances because its logic came out smaller than the
+estimate, and no logic is added to make up the count. Throughput and latency
+do not depend on the rule count.
 
 Floorplan
 ---------

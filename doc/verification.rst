@@ -27,7 +27,7 @@ Testbench runs
    * - ``regport``
      - limit and symbol commits, kill bits, every counter, write-clears, unmapped and write-only addresses, bits that read as zero
    * - ``ecc``
-     - single and double errors in each table, scrubs, poison and repair, the poison word over arbitrary data, a scrub racing a commit, repairs between events
+     - single and double errors in each table, scrubs, poison and repair, the poison word over arbitrary data, a scrub racing a commit, an injection that must flip only one of two back-to-back writes, repairs between events
    * - ``reset_core``
      - a core reset in mid-traffic, an event in the first cycle after it, the window and registers cleared, a request made during the reset
    * - ``reset_reg``
@@ -44,8 +44,8 @@ one table takes one write at a time, and that ``reg_ack`` never rises in reset.
 Results
 -------
 
-From ``signoff run --only lock,design,bench,coverage,mutants`` on commit
-4471b0d:
+From ``signoff run --only design,bench,coverage,mutants`` at 16 rules, on the
+RTL and cases committed together with this table:
 
 .. list-table::
    :header-rows: 1
@@ -53,11 +53,17 @@ From ``signoff run --only lock,design,bench,coverage,mutants`` on commit
    * - check
      - result
    * - bench
-     - 8 runs pass, latency 7 cycles, 500.0 events per thousand cycles
+     - 8 runs pass in 1.3 s of simulation, latency 7 cycles, 500.0 events per thousand cycles
    * - coverage
-     - 99.7% of lines and 98.7% of branches
+     - 631 of 633 lines (99.7%) and 221 of 224 branches (98.7%)
    * - mutants
      - 26 of 30 caught, and 19 of 20 in control logic
+
+At 16 rules a sixth mutant first survived: ``inject_used`` stuck at 0 in the
+gate that closes an armed injection, which lets one injection flip two limit or
+symbol writes in consecutive cycles. The case ``ecc/injection_hits_one_write``
+now arms an injection against a commit and a waiting scrub at 16 offsets in
+each of three sweeps and catches it. The bar of 26 is met with no margin.
 
 Survivors and gaps
 ------------------

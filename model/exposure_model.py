@@ -1,6 +1,6 @@
 import unittest
 
-NUM_RULES = 12
+NUM_RULES = 16
 
 # EVENT AND VERDICT CODES
 NEW, ACK, FILL, CANCEL = 0, 1, 2, 3
@@ -647,8 +647,8 @@ class ModelTest(unittest.TestCase):
     def setUp(self):
         self.model = ExposureModel()
         self.model.initialization_done()
-        self.model.reg_write(global_limit_address(11), COUNTER_MAX)
-        self.model.reg_write(global_limit_address(12), COUNTER_MAX)
+        for rule in range(11, self.model.num_rules + 1):
+            self.model.reg_write(global_limit_address(rule), COUNTER_MAX)
         self.tag = 0
 
     def send(self, kind, side, account, symbol, quantity, price, done=0, gap=2):
@@ -695,7 +695,7 @@ class ModelTest(unittest.TestCase):
     def test_review_rejected_event_keeps_row(self):
         self.load_limits(5, [0x7FFF, 0x7FFF, 1200, 0x7FFF, 0x7FFF, 0x7FFF, 0x7FFF, 0x7FFF])
         self.load_symbol(100, 50, 49, 1000)
-        self.model.rule_enable = 0x0FFF
+        self.model.rule_enable = self.model.built_mask
         self.assertEqual(self.send(NEW, BUY, 5, 100, 10, 100), ACCEPTED)
         self.assertEqual(self.send(NEW, BUY, 5, 100, 2, 100), ACCEPTED)
         self.assertEqual(self.model.account_state(5), (1200, 1200, 2))
@@ -777,19 +777,29 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(self.send(ACK, BUY, 20, 1, 0, 0), MISSING_POSITION)
 
     def test_registers(self):
-        self.assertEqual(self.model.reg_read(STATUS), 0x0C01)
-        self.assertEqual(self.model.reg_read(RULE_ENABLE), 0x0FFF)
+        self.assertEqual(self.model.reg_read(STATUS), 0x1001)
+        self.assertEqual(self.model.reg_read(RULE_ENABLE), 0xFFFF)
         self.model.reg_write(RULE_ENABLE, 0xFFFFFFFF)
-        self.assertEqual(self.model.reg_read(RULE_ENABLE), 0x0FFF)
-        self.model.reg_write(global_limit_address(13), 5)
-        self.assertEqual(self.model.reg_read(global_limit_address(13)), 0)
+        self.assertEqual(self.model.reg_read(RULE_ENABLE), 0xFFFF)
+        self.model.reg_write(global_limit_address(16), 5)
+        self.assertEqual(self.model.reg_read(global_limit_address(16)), 5)
         self.model.reg_write(LIMIT_STAGE_BASE + 3, 0xFFFFFFFF)
         self.assertEqual(self.model.reg_read(LIMIT_STAGE_BASE + 3), 0xFFFFFF)
         self.assertEqual(self.model.reg_read(0x0006), 0)
         self.model.reg_write(rule_shift_address(3), 7)
         self.assertEqual(self.model.reg_read(rule_shift_address(3)), 0)
         self.model.reg_write(INJECT, 1 << 20)
-        self.assertEqual(self.model.reg_read(STATUS), 0x0C01)
+        self.assertEqual(self.model.reg_read(STATUS), 0x1001)
+
+    def test_registers_of_rules_not_built(self):
+        model = ExposureModel(12)
+        model.initialization_done()
+        self.assertEqual(model.reg_read(STATUS), 0x0C01)
+        model.reg_write(RULE_ENABLE, 0xFFFFFFFF)
+        self.assertEqual(model.reg_read(RULE_ENABLE), 0x0FFF)
+        for address in (global_limit_address(13), rule_shift_address(16)):
+            model.reg_write(address, 5)
+            self.assertEqual(model.reg_read(address), 0)
 
 
 if __name__ == "__main__":

@@ -1152,6 +1152,7 @@ def ecc():
     poison_word_arbitrary_data(case)
     poison_check_bit_flip(case)
     scrub_races_commit(case)
+    injection_hits_one_write(case)
     repair_between_events(case)
     return case
 
@@ -1423,6 +1424,41 @@ def scrub_races_commit(case):
         case.expect(ACCEPTED, case.cancel(BUY, account, symbol, 1, 1500, done=1), "cleanup")
         case.write(CORRECTED_COUNT, 0)
     case.load_limits(account, WIDE_OPEN)
+
+
+def injection_hits_one_write(case):
+    # An armed flip goes to exactly one write. A row with a single error is read while a commit
+    # to another row of the same table is in flight, and the scrub or the commit, whichever
+    # lands first, takes the flip. The offsets sweep the scrub across the commit, so that at
+    # some of them the two writes land in adjacent cycles. Either way each round counts two
+    # corrected errors, the damaged read and the one flipped row.
+    # limit rows in one bank, then in both
+    symbol = 602
+    for scrubbed, committed in ((50, 52), (50, 51)):
+        for offset in range(1, 17):
+            case.inject(LIMIT_TABLE, 40)
+            case.load_limits(scrubbed, WIDE_OPEN)
+            case.inject(LIMIT_TABLE, 71)
+            case.write(LIMIT_COMMIT, committed, asynchronous=True, defer=True)
+            case.ack(BUY, scrubbed, symbol, gap=offset)
+            case.wait_register()
+            case.ack(BUY, scrubbed, symbol, gap=10)
+            case.ack(BUY, committed, symbol, gap=10)
+            case.read(CORRECTED_COUNT)
+            case.write(CORRECTED_COUNT, 0)
+    # the same on the symbol rows
+    account = 50
+    for offset in range(1, 17):
+        case.inject(SYMBOL_TABLE, 33)
+        case.load_symbol(600, 1000, 999, 0x7FFFF)
+        case.inject(SYMBOL_TABLE, 52)
+        case.write(PRICE_COMMIT, 601, asynchronous=True, defer=True)
+        case.ack(BUY, account, 600, gap=offset)
+        case.wait_register()
+        case.ack(BUY, account, 600, gap=10)
+        case.ack(BUY, account, 601, gap=10)
+        case.read(CORRECTED_COUNT)
+        case.write(CORRECTED_COUNT, 0)
 
 
 def repair_between_events(case):

@@ -1,6 +1,6 @@
 // Account exposure accumulator bank of the pre-trade risk gateway.
 module exposure_bank #(
-  parameter int NUM_RULES = 12
+  parameter int NUM_RULES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

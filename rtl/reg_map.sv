@@ -2,7 +2,7 @@
 module reg_map
   import exposure_pkg::*;
 #(
-  parameter int NUM_RULES = 12
+  parameter int NUM_RULES = 16
 ) (
   input  logic               clk,
   input  logic               reset_n,
