@@ -14,6 +14,8 @@ def strip_scan_outputs(source, target):
     text = re.sub(r"^\s*scan_out,\n", "", text, count=1, flags=re.M)
     text = re.sub(r"^\s*output\s+\[15:0\]\s+scan_out;\n", "", text, count=1, flags=re.M)
     text = re.sub(r"^\s*assign\s+scan_out\[\d+\]\s*=.*;\n", "", text, flags=re.M)
+    # The output buffers that layout puts on the ports are left driving nothing.
+    text = re.sub(r"\.(\w+)\(scan_out\[\d+\]\)", r".\1()", text)
     if re.search(r"\bscan_out\b", text):
         sys.exit("eqcheck.py: scan_out is still named in the netlist copy")
     target.write_text(text)
