@@ -25,7 +25,8 @@ export FLOW_TOP := $(TOP)
 export FLOW_SDC := $(SDC)
 
 .PHONY: all synth floorplan global-place place cts route eco ci-flow equivalence early check-floorplan \
-	check-floorplan-fails picture clean-flow FORCE
+	check-floorplan-fails picture layout-picture gds views trunk-share trunk-share-fails slvt-share slvt-share-fails \
+	signoff clean-flow FORCE
 .SECONDARY:
 
 all: place
@@ -61,7 +62,7 @@ STAGE_INPUTS_eco := $(FLOW_DIR)/route.odb flow/eco.tcl
 
 .SECONDEXPANSION:
 $(STAMPS)/%.sha: $$(STAGE_INPUTS_$$*) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAGE_INPUTS_$*) $(FLOW_COMMON) =$(THREADS) "=$(CORNERS_$*)"
+	@$(PYTHON) scripts/stamp.py $@ $(STAGE_INPUTS_$*) $(FLOW_COMMON) "=$(CORNERS_$*)"
 
 # The clock tree and later stages time the fast corner too, for hold.
 CORNERS_floorplan := slow
@@ -106,11 +107,108 @@ check-floorplan-fails:
 		echo "check_floorplan.py refused the bad floorplan, as it should"; \
 	fi
 
+# ROUTED LAYOUT
+FINAL_DEF := $(FLOW_DIR)/final.def
+GDS := $(FLOW_DIR)/$(TOP).gds
+
+gds: $(GDS)
+
+$(GDS): $(FLOW_DIR)/eco.odb scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py --def $(FINAL_DEF) --tech $(KIT_LAYOUT_TECH) \
+		--lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) --empty $(SRAM_MASTERS) \
+		--top $(TOP) --out $@
+
+# HAND-OFF VIEWS
+# The timing models come from a copy of the constraints without the input driver, which the model would
+# otherwise count into every arc. Each corner has a session of its own.
+VIEWS_DIR ?= build/views
+VIEW_CORNERS := slow fast
+VIEWS_SDC := $(VIEWS_DIR)/$(TOP).views.sdc
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).done) $(VIEWS_DIR)/$(TOP).gds
+	@ls $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef \
+		$(VIEWS_DIR)/$(TOP)_$(corner).sdc)
+
+$(VIEWS_SDC): $(SDC)
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(SDC) > $@
+
+$(VIEWS_DIR)/%.done: $(FLOW_DIR)/eco.odb $(VIEWS_SDC) flow/views.tcl $(FLOW_COMMON)
+	FLOW_CORNERS=$* FLOW_SDC_MODE=func FLOW_SDC=$(VIEWS_SDC) VIEWS_DIR=$(VIEWS_DIR) \
+		$(call run_pnr,flow/views.tcl) > $(VIEWS_DIR)/$*.log 2>&1 || { grep -E "FAIL|ERROR|Error" $(VIEWS_DIR)/$*.log | head -20; exit 1; }
+	@touch $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# OWN TARGETS ON THE ROUTED LAYOUT
+TRUNK_LAYERS := M6 M7
+TRUNK_TARGET := 90
+SLVT_LIMIT := 28
+trunk_share = TRUNK_DEF=$(1) TRUNK_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" TRUNK_CLOCKS="$(2)" \
+	TRUNK_LAYERS="$(TRUNK_LAYERS)" TRUNK_TARGET=$(TRUNK_TARGET) openroad -exit -no_splash scripts/trunk_share.tcl
+slvt_share = $(PYTHON) scripts/slvt_share.py $(1) --limit $(SLVT_LIMIT) --macros $(SRAM_MASTERS)
+
+trunk-share: $(FLOW_DIR)/eco.odb
+	@mkdir -p $(LOGS)
+	@$(call trunk_share,$(FINAL_DEF),clk reg_clk) > $(LOGS)/trunk_share.log 2>&1; status=$$?; \
+		grep -E "^trunk|TRUNK|Error" $(LOGS)/trunk_share.log; exit $$status
+
+slvt-share: $(FLOW_DIR)/eco.odb
+	@$(call slvt_share,$(FINAL_DEF))
+
+# A hand-written trunk on M4 and M5, and a placement with two SLVT cells in three, must be refused.
+trunk-share-fails:
+	@mkdir -p $(LOGS)
+	@if $(call trunk_share,tests/cases/bad_trunk.def,clk) > $(LOGS)/trunk_share_bad.log 2>&1; then \
+		echo "trunk_share.tcl passed a trunk on M4 and M5"; exit 1; \
+	elif ! grep -q "TRUNK SHARE FAIL: a clock trunk has less than" $(LOGS)/trunk_share_bad.log; then \
+		echo "trunk_share.tcl refused the bad trunk for another reason"; tail -5 $(LOGS)/trunk_share_bad.log; exit 1; \
+	else \
+		grep -E "^trunk|TRUNK" $(LOGS)/trunk_share_bad.log; \
+		echo "trunk_share.tcl refused the trunk on M4 and M5, as it should"; \
+	fi
+
+slvt-share-fails:
+	@mkdir -p $(LOGS)
+	@if $(call slvt_share,tests/cases/slvt_heavy.def) > $(LOGS)/slvt_share_bad.log 2>&1; then \
+		echo "slvt_share.py passed a placement with two SLVT cells in three"; exit 1; \
+	elif ! grep -q "SLVT SHARE FAIL: 66.7% of the cells are SLVT" $(LOGS)/slvt_share_bad.log; then \
+		echo "slvt_share.py refused the bad placement for another reason"; tail -5 $(LOGS)/slvt_share_bad.log; exit 1; \
+	else \
+		cat $(LOGS)/slvt_share_bad.log; \
+		echo "slvt_share.py refused the placement with two SLVT cells in three, as it should"; \
+	fi
+
 # PICTURES
 PICTURE_STAGE ?= place
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_DIR)/$(PICTURE_STAGE).png \
-		PICTURE_LAYERS="M4" openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+		PICTURE_LAYERS="M4" PICTURE_WIDTH=1200 openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# The routed layout for the README and runs/, drawn from the final DEF.
+layout-picture: $(FLOW_DIR)/eco.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=runs/layout.png \
+		PICTURE_LAYERS="M3 M4 M5 M6 M7" PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+
+# SIGN-OFF
+# Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks.
+# Each step runs even when an earlier one failed, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+signoff:
+	$(MAKE) eco
+	$(MAKE) gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in trunk-share slvt-share check-floorplan scan-shift four-state grade-rules; do \
+		$(MAKE) $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(STAMPS) $(LOGS) $(FLOW_DIR)/reports
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.spef $(GDS) $(STAMPS) $(LOGS) $(FLOW_DIR)/reports \
+		$(VIEWS_DIR)
+
+include tests/checks.mk

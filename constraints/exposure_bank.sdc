@@ -158,10 +158,18 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 if {$sdc_mode ne "shift"} {
     # Core reset assertion, bounded as above.
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
-    # The core reset asserts asynchronously and has no hold requirement.
-    set_false_path -hold -from [get_ports rst_n]
     # Register port reset assertion, bounded as above.
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports reg_rst_n]
+}
+if {$sdc_mode eq "func"} {
+    # The core reset asserts asynchronously and has no hold requirement.
+    set_false_path -hold -from [get_ports rst_n]
     # The register port reset asserts asynchronously and has no hold requirement.
     set_false_path -hold -from [get_ports reg_rst_n]
+} elseif {$sdc_mode eq "layout"} {
+    # Shift mode checks removal at the synchronizers' own reset pins against a reset that changes with the
+    # clock. The layout mode gives the resets that early arrival alone, so that those pins get hold repair
+    # while the late side keeps the bound above.
+    set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+    set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
 }

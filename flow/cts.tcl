@@ -52,8 +52,11 @@ puts [format "cts: root buffer %s at (%.1f, %.1f) um" [$root_driver getName] [ex
 set ::clock_tree_built 1
 flow::read_constraints
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# The tree builder moves clock gates to their registers, which can leave long, weakly driven enable nets.
+flow::repair_design $slew_margin $cap_margin
+flow::repair_setup $setup_margin
+flow::repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -63,4 +66,5 @@ report_clock_skew
 flow::report_timing cts
 flow::check_supplies
 flow::report_utilization $keepout_size
+flow::report_cells cts
 flow::save cts

@@ -7,25 +7,34 @@ set ::flow::trunk_nets [flow::trunk_nets]
 flow::hook after_clock_tree
 
 # TIMING ON THE ROUTED WIRES
-extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
+flow::extract eco_before
 flow::report_timing eco_before
 
 # REPAIR
-# Fill comes out first, so that new and resized cells find room, and goes back in after the incremental route.
-remove_fillers
+# Only the cells of failing paths change, so that the router has little to do again.
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+flow::repair_design $eco_slew_margin $cap_margin
+flow::repair_setup $eco_setup_margin
+flow::repair_hold $eco_hold_margin
 detailed_placement
+check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::flow::reports/eco.drc.rpt -droute_end_iter $route_iterations
+flow::check_routed eco
+
+# FILL
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# REPORTS
-extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
-flow::report_timing eco
-flow::check_supplies
+# FINAL DATABASE
+# The database and DEF are written before extraction, which drops the router's patches.
 flow::save eco
 write_def $::flow::dir/final.def
+
+# REPORTS
+flow::extract eco
+flow::report_timing eco
+flow::check_supplies
+flow::report_cells eco
+flow::report_utilization $keepout_size

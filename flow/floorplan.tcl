@@ -164,5 +164,6 @@ global_connect
 flow::check_macros $all_macros {R0 MY}
 flow::check_supplies
 flow::report_utilization $keepout_size
+flow::report_cells floorplan
 
 flow::save floorplan

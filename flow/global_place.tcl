@@ -16,13 +16,16 @@ scan::stitch $core_chains $max_chain_length
 global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $place_density
 
 # BUFFER TREES
-# scan_en, the resets and the other wide nets get their trees here, so that this netlist times sensibly.
+# Every port that switches gets a buffer of its own, so that the inside sees one load and one driver. scan_en,
+# the resets and the other wide nets get their trees here, so that this netlist times sensibly.
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+buffer_ports -inputs -outputs
+flow::repair_design $slew_margin $cap_margin
 
 # CHECKS
 flow::check_constrained
 flow::check_macros [flow::macro_names] {R0 MY}
 flow::check_supplies 0
 flow::report_timing global_place
+flow::report_cells global_place
 flow::save global_place

@@ -27,4 +27,8 @@ export KIT_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export KIT_SET_RC := $(PLATFORM_DIR)/setRC.tcl
 export KIT_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# Layer map of the GDS and the layouts of the kit's cells. The SRAMs have none and stay black boxes.
+KIT_LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 KIT_FILES := $(KIT_SLOW_LIBS) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)

@@ -45,14 +45,50 @@ proc flow::start {stage {from ""}} {
     flow::hook after_setup
 }
 
-# Runs a step of the layout tool's own, when its hooks file has one.
-proc flow::hook {name} {
+# Runs a step of the layout tool's own, when its hooks file has one, and tells whether it did.
+proc flow::hook {name args} {
     if {[info exists ::env(FLOW_HOOKS)] && [llength [info commands ::hooks::$name]] == 0 && ![info exists ::flow::hooks_read]} {
         set ::flow::hooks_read 1
         source $::env(FLOW_HOOKS)
     }
     if {[llength [info commands ::hooks::$name]]} {
-        ::hooks::$name
+        ::hooks::$name {*}$args
+        return 1
+    }
+    return 0
+}
+
+# Sign-off holds every net to the slew and load limits, also nets that a mode holds constant. The case
+# analysis of the test ports is lifted while the design rules are repaired, and the constraints are read again
+# after, because otherwise the nets behind test_mode keep unrepaired edges of up to 120 ps.
+proc flow::repair_design {slew_margin cap_margin} {
+    set modes [expr {[llength $::flow::corners] > 1 ? $::flow::corners : {}}]
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports $::case_ports]
+    }
+    if {[llength $modes] == 0} {
+        unset_case_analysis [get_ports $::case_ports]
+    }
+    ::repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    flow::read_constraints
+}
+
+proc flow::repair_placement {margin} {
+    if {![flow::hook repair_placement $margin]} {
+        repair_timing -setup -setup_margin $margin
+    }
+}
+
+proc flow::repair_setup {margin} {
+    if {![flow::hook repair_setup $margin]} {
+        repair_timing -setup -setup_margin $margin
+    }
+}
+
+proc flow::repair_hold {margin} {
+    if {![flow::hook repair_hold $margin]} {
+        repair_timing -hold -hold_margin $margin
     }
 }
 
@@ -87,7 +123,7 @@ proc flow::fail {message} {
 # be lost. The queries are wrapped only while the file is read.
 proc flow::read_constraints {} {
     set ::sdc_mode layout
-    set ::sdc_role slow
+    set ::sdc_role [lindex $::flow::corners 0]
     if {[info exists ::env(FLOW_SDC_MODE)]} {
         set ::sdc_mode $::env(FLOW_SDC_MODE)
     }
@@ -266,4 +302,85 @@ proc flow::trunk_nets {} {
         }
     }
     return $names
+}
+
+# ROUTING
+# Overflow over the capacity left by the layer adjustment, from the congestion report. An overflow of the full
+# capacity already stops global_route with an error.
+proc flow::report_overflow {stage} {
+    set report $::flow::reports/$stage.congestion.rpt
+    if {![file exists $report]} {
+        flow::fail "no congestion report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set edges 0
+    set tracks 0
+    foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+        incr edges
+        incr tracks [expr {$usage - $capacity}]
+    }
+    puts "$stage: global route overflow $tracks tracks on $edges gcell edges over the adjusted capacity"
+}
+
+# Router violations and antenna violations on the routed wires stop the flow.
+proc flow::check_routed {stage} {
+    set report $::flow::reports/$stage.drc.rpt
+    if {![file exists $report]} {
+        flow::fail "no router report $report"
+    }
+    set channel [open $report]
+    set markers [regexp -all {violation type:} [read $channel]]
+    close $channel
+    set antennas [check_antennas -report_file $::flow::reports/$stage.antenna.rpt]
+    puts "$stage: $markers router violations, $antennas antenna violations"
+    if {$markers || $antennas} {
+        flow::fail "$stage left $markers router violations and $antennas antenna violations"
+    }
+}
+
+# Extraction reaches the timer through a SPEF file, which serves both corners: the kit has one set of rules.
+proc flow::extract {stage} {
+    extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
+    write_spef $::flow::dir/$stage.spef
+    read_spef $::flow::dir/$stage.spef
+}
+
+# Instances by kind. Placed cells leave out taps, fill and decap, and the SLVT share is over placed cells.
+proc flow::report_cells {stage} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set placed 0
+    set area 0.0
+    set slvt 0
+    set registers 0
+    set buffers 0
+    set clock_cells 0
+    set hold_cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [$master isFiller] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+            continue
+        }
+        incr placed
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match *_SL $name]} {
+            incr slvt
+        }
+        if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+            incr registers
+        }
+        if {[regexp {^(BUF|HB)} $name]} {
+            incr buffers
+            if {[string match hold* [$inst getName]]} {
+                incr hold_cells
+            } elseif {[string match clkbuf* [$inst getName]]} {
+                incr clock_cells
+            }
+        }
+    }
+    puts [format "%s: %d placed cells, %.0f um2, %d registers, %d buffers (%d clock, %d hold), SLVT %.1f%%" \
+        $stage $placed $area $registers $buffers $clock_cells $hold_cells [expr {100.0 * $slvt / $placed}]]
 }

@@ -5,8 +5,8 @@ flow::layers
 
 # REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+flow::repair_design $slew_margin $cap_margin
+flow::repair_placement $setup_margin
 flow::hook after_repair
 
 # DETAILED PLACEMENT
@@ -18,4 +18,5 @@ check_placement -verbose
 estimate_parasitics -placement
 flow::report_timing place
 flow::report_utilization $keepout_size
+flow::report_cells place
 flow::save place

@@ -17,8 +17,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Cuts of the stacks through M6 and M7, and of M8 to M9, are spread beyond the default via arrays, which break
-# the kit's cut spacing rules on these layers.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# the kit's cut spacing rules on these layers. The stacks also keep to six rows of cuts, because a full array
+# under a 1.6 um M8 strap leaves M6 pads 1.57 um tall, over the kit's 0.64 um limit on M6 width.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
@@ -26,6 +27,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo "$macro_row_halo $macro_row_halo"
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_rows
 
 pdngen

@@ -8,25 +8,25 @@ flow::hook after_clock_tree
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $::flow::reports/route.congestion.rpt
+flow::report_overflow route
+
+# REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
 global_route -start_incremental
+flow::repair_design $slew_margin $cap_margin
+flow::repair_setup $route_setup_margin
+flow::repair_hold $route_hold_margin
+detailed_placement
+check_placement -verbose
 global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc $::flow::reports/route.drc.rpt -droute_end_iter $route_iterations
-check_antennas
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+flow::check_routed route
 
 # REPORTS
-extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
+flow::save route
+flow::extract route
 flow::report_timing route
 flow::check_supplies
-flow::save route
-write_def $::flow::dir/final.def
+flow::report_cells route

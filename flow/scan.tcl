@@ -74,9 +74,11 @@ proc scan::clock_source {iterm} {
 }
 
 # SCAN STITCH
-# Chains are cut from a serpentine through the placed flops of each clock, so that neighbours in a chain are
-# neighbours on the die. A synchronizer's first stage moves with its second stage, and is shifted directly into
-# it, so that the chain never ends on a first stage and the first stage feeds nothing but the next flop.
+# Flops that share a clock gate are shifted one after another, each group in a serpentine by location, and
+# the groups follow each other by the place of their centre. A shift between flops of different gated clocks
+# sees the skew of two subtrees and needs hold buffers, so such joins are kept to one per group. A
+# synchronizer's first stage moves with its second stage, and is shifted directly into it, so that the chain
+# never ends on a first stage and the first stage feeds nothing but the next flop.
 proc scan::stitch {core_chains max_length} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -103,7 +105,8 @@ proc scan::stitch {core_chains max_length} {
         if {[regexp {stage1_q} $name]} {
             continue
         }
-        set domain [scan::clock_source [$inst findITerm CLK]]
+        set clock_pin [$inst findITerm CLK]
+        set domain [scan::clock_source $clock_pin]
         if {$domain ni {clk reg_clk}} {
             flow::fail "scan: $name is clocked from '$domain'"
         }
@@ -116,12 +119,13 @@ proc scan::stitch {core_chains max_length} {
             set members [list $first $inst]
         }
         lassign [$inst getLocation] x y
-        dict lappend units $domain [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $members]
+        set group [[$clock_pin getNet] getName]
+        dict lappend units $domain [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $members $group]
     }
 
-    set reg_units [dict get $units reg_clk]
-    set core_units [dict get $units clk]
-    set chains [concat [scan::serpentine $core_units $core_chains] [scan::serpentine $reg_units 1]]
+    set core_walk [scan::walk [dict get $units clk]]
+    set reg_walk [scan::walk [dict get $units reg_clk]]
+    set chains [concat [scan::cut $core_walk $core_chains] [scan::cut $reg_walk 1]]
 
     set index 0
     foreach chain $chains {
@@ -129,20 +133,51 @@ proc scan::stitch {core_chains max_length} {
         if {[llength $flops] > $max_length} {
             flow::fail "scan: chain $index has [llength $flops] flops, over $max_length"
         }
+        set joins 0
+        for {set position 1} {$position < [llength $chain]} {incr position} {
+            if {[lindex $chain $position 3] ne [lindex $chain [expr {$position - 1}] 3]} {
+                incr joins
+            }
+        }
         scan::connect $index $flops
-        puts "scan: chain $index on [expr {$index < $core_chains ? {clk} : {reg_clk}}], [llength $flops] flops"
+        puts "scan: chain $index on [expr {$index < $core_chains ? {clk} : {reg_clk}}], [llength $flops] flops, $joins joins between clock groups"
         incr index
     }
 }
 
-# Cuts the units into columns by x and walks them up and down, then splits the walk into equal chains.
-proc scan::serpentine {units count} {
-    set total [llength $units]
-    if {$total == 0} {
-        flow::fail "scan: no flops for $count chains"
+# Orders the units of one clock domain: group by gated clock, serpentine inside each group, groups in the
+# order of a serpentine through their centres.
+proc scan::walk {units} {
+    if {[llength $units] == 0} {
+        flow::fail "scan: a clock domain has no flops"
     }
-    set columns [expr {max(1, int(round(sqrt($total / 40.0))))}]
-    set by_x [lsort -real -index 0 $units]
+    set groups [dict create]
+    foreach unit $units {
+        dict lappend groups [lindex $unit 3] $unit
+    }
+    set centres {}
+    foreach {group members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach unit $members {
+            set sum_x [expr {$sum_x + [lindex $unit 0]}]
+            set sum_y [expr {$sum_y + [lindex $unit 1]}]
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $group]
+    }
+    set walk {}
+    foreach centre [scan::serpentine $centres 4.0] {
+        lappend walk {*}[scan::serpentine [dict get $groups [lindex $centre 2]] 40.0]
+    }
+    return $walk
+}
+
+# Cuts items into about sqrt(total / spread) columns by x and walks them up and down.
+proc scan::serpentine {items spread} {
+    set total [llength $items]
+    set columns [expr {max(1, int(round(sqrt($total / $spread))))}]
+    set by_x [lsort -real -index 0 $items]
     set per_column [expr {int(ceil(double($total) / $columns))}]
     set walk {}
     for {set column 0} {$column < $columns} {incr column} {
@@ -153,6 +188,12 @@ proc scan::serpentine {units count} {
             lappend walk {*}[lsort -real -index 1 $slice]
         }
     }
+    return $walk
+}
+
+# Splits a walk into chains of equal length.
+proc scan::cut {walk count} {
+    set total [llength $walk]
     set chains {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]

@@ -51,6 +51,7 @@ set mesh_width 1.6
 set mesh_spacing 2.0
 set mesh_pitch 21.6
 set mesh_offset 5.4
+set stack_rows 6
 
 # SCAN
 set core_chains 15
@@ -66,17 +67,23 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 20
 set hold_margin 15
+set case_ports {test_mode}     ;# held by case analysis in the layout mode
 
 # CLOCK TREE
 set clock_estimate_layer M5
-set clock_root_cell BUFx24_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# LVT buffers cut the insertion delay by about 50 ps, and with it the part of every hold check that the
+# late and early derates split.
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew 40
 set trunk_layers M6-M7
 
 # ROUTING
 set route_setup_margin 10
+# Hold on global routes reads within about 1 ps of the extracted wires, so the route keeps the margin of the ECO
+# rather than that of the clock tree stage, which covers the routing of the tree itself.
+set route_hold_margin 5
 set route_iterations 64
 set fill_cells {}
 foreach flavour {R L SL} {
@@ -87,3 +94,5 @@ foreach flavour {R L SL} {
 
 # ECO
 set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_slew_margin 5

@@ -1,0 +1,221 @@
+Runs
+====
+
+Each run below took the design through ``make`` to the stage named, at the slow corner for setup and
+at both corners for hold. Slacks are the flow's own, on placement estimates up to the clock tree stage,
+on global routes at the route stage and on extracted wires after detailed routing. Overflow is the
+global route's, in tracks over the capacity that the layer adjustment leaves, on the gcell edges that
+exceed it. No edge exceeds its full capacity in any run. DRC is the router's count after detailed
+routing. Cells are placed instances without taps, fill and decap, and area is their cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - R1
+     - flow as first committed, ``NUM_RULES`` 12
+     - ECO
+     - +20.5 ps (no wires)
+     - 0
+     - +15.1 ps (no wires)
+     - 542 on 498 edges
+     - 0
+     - 56,317
+     - not recorded
+   * - R2
+     - setup repair of failing paths alone, stitch by clock gate
+     - clock tree
+     - +6.1 ps
+     - 0
+     - +15.0 ps
+     - not run
+     - not run
+     - 45,446
+     - 6,752 um2 with taps
+   * - R3
+     - LVT clock tree
+     - clock tree
+     - +58.4 ps
+     - 0
+     - +15.0 ps
+     - not run
+     - not run
+     - 44,976
+     - 6,712 um2 with taps
+   * - R4
+     - route and ECO as separate stages, extraction read by the timer
+     - ECO
+     - +93.7 ps
+     - 0
+     - +14.9 ps
+     - 353 on 290 edges
+     - 0
+     - 45,509
+     - 6,539 um2
+   * - R5
+     - slew repair after the tree, resets timed on both sides in the layout mode
+     - ECO
+     - +99.6 ps
+     - 0
+     - +14.9 ps
+     - 828 on 766 edges
+     - 0
+     - 46,612
+     - 6,588 um2
+   * - R6
+     - resets timed on the early side, hold margin 5 ps on global routes
+     - ECO
+     - +62.9 ps
+     - 0
+     - +14.0 ps
+     - 676 on 608 edges
+     - 0
+     - 45,593
+     - 6,457 um2
+   * - R7
+     - hooks loaded: hold repair to the margin, trunk layer rule
+     - ECO
+     - +61.7 ps
+     - 0
+     - +7.4 ps
+     - 351 on 299 edges
+     - 0
+     - 44,724
+     - 6,405 um2
+   * - R8
+     - RTL with ``NUM_RULES`` 16, same flow as R7
+     - ECO
+     - +44.7 ps
+     - 0
+     - +6.1 ps
+     - 505 on 395 edges
+     - 0
+     - 52,538
+     - 6,853 um2
+   * - R9
+     - grid via stacks of six rows
+     - ECO
+     - +36.5 ps
+     - 0
+     - +8.4 ps
+     - 393 on 354 edges
+     - 0
+     - 54,542
+     - 6,882 um2
+   * - R10
+     - placement repair by sizing and swaps
+     - ECO
+     - +40.3 ps
+     - 0
+     - +6.5 ps
+     - 253 on 270 edges
+     - 0
+     - 48,449
+     - 6,942 um2
+   * - R11
+     - port buffers, slew repair with the test ports' case analysis lifted
+     - ECO
+     - +37.1 ps
+     - 0
+     - +8.0 ps
+     - 266 on 270 edges
+     - 0
+     - 48,544
+     - 6,718 um2
+
+R1's ECO timed its routed design without wires, because the extraction never reached the timer.
+R5's clock tree stage ended at -116.8 ps, which the route stage repaired. R1 to R7 ran the RTL with
+``NUM_RULES`` at 12, and R8 to R11 the RTL with 16 rules. R11 is the flow as it stands.
+
+Records
+-------
+
+Each run that decided something has a record in this folder:
+
+- Setup repair at the clock tree stage (R1, R2)
+- Scan stitch by clock gate (R1, R2)
+- Clock buffers and the event input registers (R2, R3)
+- First route through the new stages (R4)
+- Reset timing in the layout mode (R5)
+- Hold repair margins (R6, R7)
+- Setup repair on the placement (R9, R10)
+- Sign-off checks on the routed design (R7, R8, R10, R11)
+
+Cells by stage
+--------------
+
+R11, from ``make eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Buffers
+     - Clock buffers
+     - Hold buffers
+     - SLVT
+   * - floorplan (synthesized netlist)
+     - 36,233
+     - 0
+     - 0
+     - 0
+     - 5.7%
+   * - global placement
+     - 47,102
+     - 10,883
+     - 0
+     - 0
+     - 9.1%
+   * - placement
+     - 47,102
+     - 10,883
+     - 0
+     - 0
+     - 8.3%
+   * - clock tree
+     - 48,241
+     - 12,022
+     - 580
+     - 441
+     - 8.2%
+   * - route
+     - 48,517
+     - 12,298
+     - 580
+     - 458
+     - 8.4%
+   * - ECO
+     - 48,544
+     - 12,325
+     - 580
+     - 458
+     - 8.5%
+
+Most buffers come from the slew repair after global placement, which buffered 7,553 nets against the
+100 ps limit at SS. The port buffers are 265 of those at global placement. A trial synthesis without the ``xp33``, ``xp25`` and ``xp2`` drives (on the
+``NUM_RULES`` 12 RTL) cut those buffers from 10,016 to 8,655 but added 2,100 cells in synthesis, so
+the flow keeps the full cell set.
+
+The layout picture ``layout.png`` is drawn by ``make layout-picture`` from R11's final DEF, with layers
+M3 to M7 shown.
+
+Hand-off views
+--------------
+
+``make views`` wrote R11's views to ``build/views``: the GDS, a LEF abstract of 263.52 x 220.32 um
+with 270 pins, the final netlist, and a Liberty model, a SPEF file and the written constraints for
+each of the slow and fast corners, one session a corner. The two SPEF files come from the same
+extraction, since the kit has one set of rules. The models come from constraints without the input
+driver. No check reads the views back yet: they were not timed at a parent level, and the Liberty
+models were compared with the block's own timing only by their clock-to-output at ``verdict_valid``
+(548 to 751 ps slow, 302 to 389 ps fast, over the load table).
