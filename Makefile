@@ -212,3 +212,4 @@ clean-flow:
 		$(VIEWS_DIR)
 
 include tests/checks.mk
+include tests/ci.mk
