@@ -415,32 +415,30 @@ Rule count
 
 ``NUM_RULES`` is set from the first synthesis so that the placed block comes
 nearest 50,000 instances. The first synthesis, at 12 rules, gave 33,450 cells
-with 7,026 registers, about three quarters of the estimate, and its routed
-layout held 44,721 placed cells (fill, decap and taps aside). Layout therefore
-multiplies the synthesized count by about 1.34 here, mostly through the
-buffers that hold every data net under 100 ps. At 16 rules synthesis gives
-36,751 cells, about 890 more for each rule.
+with 7,026 registers, about three quarters of the estimate. At 16 rules
+synthesis gives 36,751 cells, about 890 more for each rule, and layout adds a
+third again, mostly in buffers that hold every data net under 100 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - ``NUM_RULES``
      - synthesized cells
-     - placed cells, expected
+     - placed cells
    * - 8
      - about 29,900
-     - about 40,100
+     - about 40,000, estimated
    * - 12
      - 33,450
-     - 44,721 (routed)
+     - 44,724 (run R7)
    * - 16
      - 36,751
-     - about 49,300
+     - 48,544 (run R11)
 
 We therefore build all 16 rules, the most the plan allows. The block stays
-somewhat under 50,000 instances because its logic came out smaller than the
-estimate, and no logic is added to make up the count. Throughput and latency
-do not depend on the rule count.
+under 50,000 instances because its logic came out smaller than the estimate,
+and no logic is added to make up the count. Throughput and latency do not
+depend on the rule count.
 
 Floorplan
 ---------
