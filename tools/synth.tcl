@@ -29,7 +29,7 @@ link_design $top
 set sdc_mode layout
 set sdc_role slow
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical {*u_icg *u_bypass}]
 
 # BUILD
 synthesize -stages $out/stages
