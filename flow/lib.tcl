@@ -35,6 +35,8 @@ proc flow::start {stage {from ""}} {
     }
 
     set_dont_use $::flow::dont_use
+    # The reset bypass gates stay as built, so that the raw resets reach the domains only through test_mode.
+    set_dont_touch [get_cells -hierarchical *u_bypass]
     flow::read_constraints
     if {[llength $::flow::corners] > 1} {
         foreach corner $::flow::corners {

@@ -8,6 +8,7 @@ module reset_sync (
 
   logic stage1_q;
   logic stage2_q;
+  logic bypass;
 
   always_ff @(posedge clk or negedge async_reset_n) begin
     if (!async_reset_n) begin
@@ -19,6 +20,15 @@ module reset_sync (
     end
   end
 
-  assign reset_n = test_mode ? async_reset_n : stage2_q;
+  // TEST BYPASS
+  // The bypass is a kit AND gate that synthesis keeps, so that the raw reset enters the domain only through
+  // test_mode. A free mux was built with a consensus term that let the raw reset past test_mode held low.
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A(test_mode),
+    .B(async_reset_n),
+    .Y(bypass)
+  );
+
+  assign reset_n = bypass | (!test_mode & stage2_q);
 
 endmodule
