@@ -131,10 +131,21 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 0
      - 48,544
      - 6,718 um2
+   * - R12
+     - reset bypass through a kept AND gate (RTL), whole sign-off run
+     - ECO
+     - +71.7 ps
+     - 0
+     - +7.6 ps
+     - not recorded
+     - 0
+     - 48,517
+     - 6,926 um2
 
 R1's ECO timed its routed design without wires, because the extraction never reached the timer.
 R5's clock tree stage ended at -116.8 ps, which the route stage repaired. R1 to R7 ran the RTL with
-``NUM_RULES`` at 12, and R8 to R11 the RTL with 16 rules. R11 is the flow as it stands.
+``NUM_RULES`` at 12, and R8 to R12 the RTL with 16 rules. R12 is the flow as it stands, on the
+frozen RTL, and the whole sign-off run on it passed (see the record of the whole sign-off run).
 
 Records
 -------
@@ -149,6 +160,7 @@ Each run that decided something has a record in this folder:
 - Hold repair margins (R6, R7)
 - Setup repair on the placement (R9, R10)
 - Sign-off checks on the routed design (R7, R8, R10, R11)
+- The whole sign-off run (R11, R12)
 
 Cells by stage
 --------------
