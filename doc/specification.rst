@@ -440,6 +440,16 @@ under 50,000 instances because its logic came out smaller than the estimate,
 and no logic is added to make up the count. Throughput and latency do not
 depend on the rule count.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a26e285 with ``NUM_RULES`` at 16. It synthesizes
+to 37,050 cells, of which 7,478 are registers, and the routed block (run R12)
+holds 48,517 placed cells. The outline that 52% starting utilization gives at
+an aspect of 1.2 is a core of 259.2 x 216.0 um inside a die of 263.52 x 220.32
+um (58,059 um2). The frozen netlist starts at 52.5% utilization in it. Later
+changes to the RTL need a reason from a report, a review or a failing test.
+
 Floorplan
 ---------
 

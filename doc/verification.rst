@@ -44,8 +44,8 @@ one table takes one write at a time, and that ``reg_ack`` never rises in reset.
 Results
 -------
 
-From ``signoff run --only design,bench,coverage,mutants`` at 16 rules, on the
-RTL and cases committed together with this table:
+From the whole sign-off run on run R12 (commit a26e285, 16 rules), which
+passed:
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +53,11 @@ RTL and cases committed together with this table:
    * - check
      - result
    * - bench
-     - 8 runs pass in 1.3 s of simulation, latency 7 cycles, 500.0 events per thousand cycles
+     - 8 runs pass in about 1 s of simulation, latency 7 cycles, 500.0 events per thousand cycles
+   * - gatesim
+     - the 8 runs pass on the synthesized and the final netlist, from three random starts and from all ones
    * - coverage
-     - 631 of 633 lines (99.7%) and 221 of 224 branches (98.7%)
+     - 99.7% of lines and 99.1% of branches
    * - mutants
      - 26 of 30 caught, and 19 of 20 in control logic
 

@@ -1,0 +1,100 @@
+# Chondrite-PTR exposure bank
+
+`exposure_bank` is the account exposure accumulator bank of the Chondrite-PTR
+pre-trade risk gateway. It keeps, for 512 accounts, the open notional, the
+buying power used and the net position in each symbol, checks every new order
+against the account's limits, and answers each order event with a verdict seven
+cycles after it arrives, at one event every two cycles of its 805.66 MHz clock.
+It is one flat ASAP7 block with ten SRAM macros, closed under the long-life
+grade's rules (an extra 6% late derate for aging, 100 ps data and 60 ps clock
+transitions, the clock trunk on M6 and M7).
+
+![Routed layout](runs/layout.png)
+
+## Targets and results
+
+Figures are from run R12 on commit a26e285: the whole sign-off run
+(`signoff run signoff/exposure_bank.toml`, SIGNOFF PASS, 28 checks passed) and
+the project's own checks on the same layout. Timing is at SS, 0.63 V, 100 C
+with 5% variation and the 6% aging derate, and hold also at TT and FF.
+
+| target | limit | measured |
+|---|---|---|
+| core clock | 805.66 MHz (1.2412 ns) | met, setup slack +83.3 ps at SS |
+| hold | 0 ps or more, 8 ps uncertainty | +4.4 ps (TT), +6.9 ps (FF), +8.9 ps (SS) |
+| setup uncertainty | 37 ps | 37 ps in the constraints |
+| port budgets | event in 500 ps, verdict out 560 ps, register port 5 ns | met in both modes |
+| transition | 100 ps data, 60 ps clock | met; 31.5 ps at clock pins |
+| aging derate | 11% late on cells, 16% on SRAMs at SS | in force (`make grade-rules`) |
+| latency | 12 cycles at most | 7 cycles, every event |
+| throughput | 500 events per 1,000 cycles | 500.0 (403 million events per second) |
+| SLVT share | 28% of cells at most | 10.3% (`make slvt-share`) |
+| clock trunk on M6 and M7 | 90% at least | 99.6% `clk`, 99.8% `reg_clk` (`make trunk-share`) |
+| static IR drop | 2% per rail | 1.41% (8.9 mV) |
+| placed instances | about 50,000 | 48,517 at 16 rules |
+| starting utilization, aspect | 52%, 1.2 | 52.5%, 1.2 (core 259.2 x 216.0 um) |
+| routing layers | signals on M1 to M7, power on M8 and M9 | met (`make check-floorplan`) |
+| monitor keep-out | 30 x 30 um south-east, nothing on M1 to M7 | met (`make check-floorplan`) |
+| scan | 16 chains of 1,000 flops at most | 15 of 490 or 491 on `clk`, 1 of 118 on `reg_clk` (`make scan-shift`) |
+| DRC, LVS | no error beyond a stock block's | pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7%, 99.1%; 26 of 30, 19 of 20 |
+
+
+## Status
+
+The RTL is frozen at commit a26e285 with `NUM_RULES` at 16. The block is
+signed off: the whole sign-off run on R12 gave SIGNOFF PASS, and every own
+check passes. There are no pending rows.
+
+Still open, and not part of sign-off:
+
+- Paths through the SRAMs and the IR drop rest on the macros' typical-only
+  views, so those figures are estimates.
+- DRC ran on 125 of the die's 621 windows, as the sign-off command draws them.
+- The hand-off Liberty views were not timed at a parent level.
+- The testbench does not reach counter saturation at 2^32 and a few
+  same-cycle register races; [doc/verification.rst](doc/verification.rst)
+  lists them with the surviving mutants.
+
+
+## Using the repository
+
+The test command, which CI runs on every landing:
+
+    make ci
+
+It runs the model's self-test, the sign-off command's function checks (lock,
+design, bench, coverage and mutants), the flow through global placement with
+its checks of constraints, macros and supplies, the equivalence of the placed
+netlist with the RTL, the early sign-off on the placed design, and the
+floorplan, four-state, grade-rule, scan shift, trunk-share and SLVT-share
+checks, each own check also on its bad input. It takes about eight minutes.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make synth`, `make place`, `make route`, `make eco` | the flow up to that stage, each stage saved under `build/flow` |
+| `make gds`, `make views` | the GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the own checks |
+| `make scan-shift`, `make four-state`, `make grade-rules` | own checks that the sign-off command does not make |
+| `make trunk-share`, `make slvt-share`, `make check-floorplan` | own layout checks |
+
+`build/` is kept outside the repository (a link to a cache folder works), and
+every result is rebuilt from committed files.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, and
+the synthesis, layout, simulation and equivalence tools named with their
+versions in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures
+and KLayout merges the GDS.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the design, pipeline, tables, hazard window, floorplan, clocking and budgets
+- [doc/interface.rst](doc/interface.rst): ports, formats, reason codes, register map and the outcome where requests meet
+- [doc/design_review.rst](doc/design_review.rst): the review findings, their fixes and the tests that cover them
+- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/verification.rst](doc/verification.rst): testbench runs, results, surviving mutants and gaps
+- [runs/runs.rst](runs/runs.rst): the table of runs and a record of each run that decided something
