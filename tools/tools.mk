@@ -15,8 +15,8 @@ run_pnr = FLOW_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit $(1)
 
 TOOL_FILES := $(SYNTH_SCRIPT) $(PNR_HOOKS) tools/tools.mk tools/eqcheck.py
 
-# run_eqcheck: builds the reference and the job, and proves a netlist against the RTL.
-run_eqcheck = $(PYTHON) tools/eqcheck.py
+# run_equivalence: builds the reference and the job, and proves a netlist against the RTL.
+run_equivalence = $(PYTHON) tools/eqcheck.py
 
 # run_sim and run_gate_sim: the simulator command for RTL and for a netlist with the kit's cell models, with
 # {files} for a file list and {top} for the top module. Netlists run without their cells' specify blocks.
