@@ -84,7 +84,7 @@ ci-flow: global-place
 	$(MAKE) check-floorplan equivalence early
 
 equivalence: $(FLOW_DIR)/global_place.odb
-	$(run_eqcheck) --design $(DESIGN_JSON) --netlist $(FLOW_DIR)/global_place.v --stages $(SYNTH_DIR)/stages \
+	$(run_equivalence) --design $(DESIGN_JSON) --netlist $(FLOW_DIR)/global_place.v --stages $(SYNTH_DIR)/stages \
 		--work $(FLOW_DIR)/equivalence --threads $(THREADS)
 
 EARLY_DEF ?= $(FLOW_DIR)/global_place.def
