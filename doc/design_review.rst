@@ -64,22 +64,22 @@ First review
      - Seven chains of 1,000 flops hold 7,000 flops against about 10,500 core flops.
      - serious
      - sixteen chains, fifteen on ``clk`` and one on ``reg_clk``
-     - scan shift simulation through every chain, with chain lengths reported
+     - ``make scan-shift`` through every chain, with chain lengths reported (15 of 490 or 491 flops and one of 118 in run R12)
    * - 10
      - With the band rules at 9 and 10, ``NUM_RULES`` of 8 leaves the symbol table, its decoder and its sweep serving nothing.
      - serious
      - the band rules are 3 and 4
-     - synthesis at the chosen count reports every unit present
+     - synthesis at 16 rules keeps the registers of all 16 rule units and of the symbol path (its register record, run R12)
    * - 11
      - The symbol pair along the east edge from y 32 um sends its buses across the keep-out corner on M6, where the clock trunk needs room.
      - serious
      - the pair is flush with the north-east corner, its buses leave within the central channel, no bus within 25 um of the keep-out
-     - trunk-share script and the congestion map after routing
+     - ``make trunk-share`` (99.6% on M6 and M7 in run R12), and the global route's congestion report of R12, whose 245 overflowing gcell edges all lie in the central channel (x 71 to 169 um, y 94 to 136 um), none within 25 um of the keep-out
    * - 12
      - A root buffer in the central channel leaves a 140 um M4 net from the west-edge clock pin, cutting the trunk share to about 80% counted from the port.
      - serious
      - ``clk`` on M6 with the root buffer beside the pin
-     - trunk-share script, counting from the port
+     - ``make trunk-share``, counting from the port (99.6% for ``clk`` in run R12)
    * - 13
      - Two stages added between the read and the forward select keep a row stale longer, and an event eight cycles behind finds the entry evicted.
      - serious
@@ -99,7 +99,7 @@ First review
      - Stitching by placement can separate a synchronizer's two stages or end a chain on a first stage.
      - minor
      - a first stage is followed directly by its second stage, and no chain ends on one
-     - the floorplan and scan check on the placed design
+     - ``make scan-shift`` and ``make check-floorplan`` on the stitched design
    * - 17
      - The missed-write check cannot live in the testbench, which may not reach inside the design.
      - minor
