@@ -82,3 +82,9 @@ min = 500.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# OUTLINE
+# 52% starting utilization at an aspect of 1.2 with the frozen netlist, its taps and the ten macros.
+[[goal]]
+figure = "die_area_um2"
+max = 58600
