@@ -4,7 +4,8 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SDC := constraints/$(TOP).sdc
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
-THREADS ?= 4
+# Results repeat exactly only at one thread count.
+THREADS ?= 8
 
 include flow/kit.mk
 include tools/tools.mk
@@ -64,13 +65,13 @@ STAGE_INPUTS_eco := $(FLOW_DIR)/route.odb flow/eco.tcl
 $(STAMPS)/%.sha: $$(STAGE_INPUTS_$$*) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAGE_INPUTS_$*) $(FLOW_COMMON) "=$(CORNERS_$*)"
 
-# The clock tree and later stages time the fast corner too, for hold.
+# The clock tree and later stages time hold at every corner that sign-off times.
 CORNERS_floorplan := slow
 CORNERS_global_place := slow
 CORNERS_place := slow
-CORNERS_cts := slow fast
-CORNERS_route := slow fast
-CORNERS_eco := slow fast
+CORNERS_cts := slow typical fast
+CORNERS_route := slow typical fast
+CORNERS_eco := slow typical fast
 
 $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
 	@mkdir -p $(LOGS)

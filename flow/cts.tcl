@@ -50,8 +50,8 @@ puts [format "cts: root buffer %s at (%.1f, %.1f) um" [$root_driver getName] [ex
 # TIMING AGAINST THE TREE
 # Port budgets count from the mean clock arrival, which the constraints find once the tree is built.
 set ::clock_tree_built 1
-flow::read_constraints
 estimate_parasitics -placement
+flow::read_constraints
 
 # The tree builder moves clock gates to their registers, which can leave long, weakly driven enable nets.
 flow::repair_design $slew_margin $cap_margin

@@ -205,6 +205,28 @@ proc flow::report_timing {stage} {
     }
     close $channel
     puts "$stage: worst setup slack [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+    if {[llength $::flow::corners] > 1} {
+        set slacks {}
+        foreach corner $::flow::corners {
+            lappend slacks "$corner [format %.1f [flow::worst_hold $corner]]"
+        }
+        puts "$stage: worst hold slack by corner [join $slacks {, }] ps"
+    }
+}
+
+proc flow::worst_hold {corner} {
+    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1]
+    set worst {}
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        flow::fail "no hold path at the $corner corner"
+    }
+    return $worst
 }
 
 # CHECKS
@@ -342,11 +364,14 @@ proc flow::check_routed {stage} {
     }
 }
 
-# Extraction reaches the timer through a SPEF file, which serves both corners: the kit has one set of rules.
+# Extraction reaches the timer through a SPEF file, which serves every corner: the kit has one set of rules.
+# The port budgets count from the register nearest the mean clock arrival, so the constraints are read again
+# once the clock wires carry their extracted load.
 proc flow::extract {stage} {
     extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
     write_spef $::flow::dir/$stage.spef
     read_spef $::flow::dir/$stage.spef
+    flow::read_constraints
 }
 
 # Instances by kind. Placed cells leave out taps, fill and decap, and the SLVT share is over placed cells.

@@ -83,7 +83,7 @@ set trunk_layers M6-M7
 set route_setup_margin 10
 # Hold on global routes reads within about 1 ps of the extracted wires, so the route keeps the margin of the ECO
 # rather than that of the clock tree stage, which covers the routing of the tree itself.
-set route_hold_margin 5
+set route_hold_margin 6
 set route_iterations 64
 set fill_cells {}
 foreach flavour {R L SL} {
@@ -94,5 +94,7 @@ foreach flavour {R L SL} {
 
 # ECO
 set eco_setup_margin 5
-set eco_hold_margin 5
+# Sign-off picks the port budgets' reference register at each corner alone and the flow one for all corners,
+# which moved port hold slacks by up to 1 ps on R12. One more ps keeps 5 ps at every sign-off corner.
+set eco_hold_margin 6
 set eco_slew_margin 5

@@ -30,7 +30,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 542 on 498 edges
      - 0
      - 56,317
-     - not recorded
+     - no log kept
    * - R2
      - setup repair of failing paths alone, stitch by clock gate
      - clock tree
@@ -137,15 +137,27 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - +71.7 ps
      - 0
      - +7.6 ps
-     - not recorded
+     - 232 on 246 edges
      - 0
      - 48,517
      - 6,926 um2
+   * - R13
+     - hold timed and repaired at the typical corner too, constraints read again after extraction
+     - ECO
+     - +73.9 ps
+     - 0
+     - +11.7 ps
+     - 242 on 233 edges
+     - 0
+     - 48,528
+     - 6,926 um2
 
 R1's ECO timed its routed design without wires, because the extraction never reached the timer.
+R1's cell area was not printed by the flow of that time, and its log was not kept, so it cannot be given.
 R5's clock tree stage ended at -116.8 ps, which the route stage repaired. R1 to R7 ran the RTL with
-``NUM_RULES`` at 12, and R8 to R12 the RTL with 16 rules. R12 is the flow as it stands, on the
-frozen RTL, and the whole sign-off run on it passed (see the record of the whole sign-off run).
+``NUM_RULES`` at 12, and R8 to R13 the RTL with 16 rules. The whole sign-off run on R12 passed (see the
+record of the whole sign-off run). R13 adds the typical corner to the flow's hold repair. Hold slacks up to
+R12 are the flow's worst over the slow and fast corners, and from R13 over all three.
 
 Records
 -------
@@ -161,6 +173,7 @@ Each run that decided something has a record in this folder:
 - Setup repair on the placement (R9, R10)
 - Sign-off checks on the routed design (R7, R8, R10, R11)
 - The whole sign-off run (R11, R12)
+- Hold at every corner (R12, R13)
 
 Cells by stage
 --------------
