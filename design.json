@@ -37,7 +37,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=hazards", "+test=rules", "+test=regport",
-                 "+test=ecc", "+test=reset_core", "+test=reset_reg", "+test=init"]
+                 "+test=ecc", "+test=inject", "+test=reset_core", "+test=reset_reg", "+test=init"]
   },
   "spec": "doc/specification.rst",
   "model": "model/exposure_model.py",

@@ -592,7 +592,7 @@ Where requests meet
      - the earlier flip is applied, and ``INJECT`` takes the written value, armed bit included
    * - ``INJECT`` armed and two writes to its table in one cycle
      - cannot happen: writes to one table other than the sweep go one at a time
-   * - the core reset and traffic
+   * - either reset and traffic, or a register request
      - see Resets
 
 Resets
@@ -614,8 +614,52 @@ reached the core is completed, and its late acknowledge is ignored. A new
 request is not passed to the core until the core has dropped its acknowledge
 of the old one. Events are not affected by the register port reset.
 
+With ``test_mode`` low, the earliest transfer that each port takes after its
+reset rises is at the third rising edge of its own clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ignored
+     - first taken
+   * - events
+     - ``event_valid`` while ``rst_n`` is low and at the first two rising edges
+       of ``clk`` after it rises
+     - an event sampled at the third rising edge of ``clk``, answered with
+       reason 17 because the sweep has just begun
+   * - register port
+     - ``reg_req`` while ``reg_rst_n`` is low and at the first two rising edges
+       of ``reg_clk`` after it rises
+     - a request seen at the third rising edge of ``reg_clk``, which then waits
+       as any other while the core is not ready or still shows the
+       acknowledge of an abandoned request
+
+A request that is raised after ``reg_rst_n`` rises and dropped again before
+the third edge is therefore not taken, changes nothing and gets no
+acknowledge.
+
 A core reset during a register request holds the request until the core is
-ready again, and then carries it out against the reset registers. This holds
-also when the core had completed the access but its acknowledge had not yet
-reached ``reg_ack``, so such a write is made twice, once before and once after
-the reset.
+ready again, and then carries it out against the reset registers. An access
+that the core had already completed when the reset arrived may have its
+acknowledge on the way to ``reg_clk``, and the outcome then shows in when
+``reg_ack`` rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reg_ack`` rises
+     - the access
+   * - after ``event_ready`` rises
+     - is made after the sweep, against the reset registers, so a write that
+       the core had completed before the reset is made twice
+   * - before ``rst_n`` falls, or while it is low
+     - was made once, before the reset, which undoes a write
+   * - after ``rst_n`` rises and before ``event_ready`` does
+     - was made before the reset, and may or may not be made again after the
+       sweep
+
+``reg_ack`` rises while the core is in reset or initializing only for a
+request raised before ``rst_n`` fell, and no later than the fourth rising edge
+of ``reg_clk`` after it fell. The last row needs a core reset shorter than
+about four ``reg_clk`` periods.

@@ -25,13 +25,15 @@ Testbench runs
    * - ``rules``
      - every rule at, just under and just over its limit from zero, negative and near-full accumulators, band rules, the enable mask, shifts and saturation, partial fills and cancels ending at zero, the range checks
    * - ``regport``
-     - limit and symbol commits, kill bits, every counter, write-clears, unmapped and write-only addresses, bits that read as zero
+     - limit and symbol commits, kill bits, every counter, write-clears, unmapped and write-only addresses, bits that read as zero, a kill and its release racing orders at a gap of two (below)
    * - ``ecc``
      - single and double errors in each table, scrubs, poison and repair, the poison word over arbitrary data, a scrub racing a commit, an injection that must flip only one of two back-to-back writes, repairs between events
+   * - ``inject``
+     - a write to ``INJECT`` swept across the state write-back that takes the earlier arming (below)
    * - ``reset_core``
-     - a core reset in mid-traffic, an event in the first cycle after it, the window and registers cleared, a request made during the reset
+     - a core reset in mid-traffic, an event in the first cycle after it, the window and registers cleared, a request made during the reset, a core reset swept across a register write in mid-traffic (below)
    * - ``reset_reg``
-     - a register port reset in mid-request and in mid-traffic, an access in the first cycle after it
+     - a register port reset in mid-request and in mid-traffic, an access in the first cycle after it, stray requests before the port leaves its reset (below)
    * - ``init``
      - events from the first cycle after the core reset through the sweep, a request during the sweep
 
@@ -41,11 +43,62 @@ events_per_kcycle``. RTL assertions check in every run that no event forwards
 past a write-back that has not landed, that no SRAM is touched in reset, that
 one table takes one write at a time, and that ``reg_ack`` never rises in reset.
 
+Races with the register port
+----------------------------
+
+Where the interface note lets an event see either the old or the new value of
+a register write, the case names both outcomes. While such a write is posted,
+the case generator runs every event on two models, one that takes the write
+after all the racing events and one that takes it before them, and gives each
+racing event both verdicts. The testbench classes a racing event at the edge
+that samples it:
+
+* before ``reg_req`` of the write rose, it must give the first verdict
+* after ``reg_ack`` rose, it must give the second
+* in between, it may give either
+
+An event linked to a racing one must follow what that event was seen to do,
+and a read after the race can name two values in the same way. Racing events
+are chosen so that either outcome leaves the rows alike, and the generator
+checks that both models agree again, counters cleared, before it drops one.
+Each run prints how many racing events fell in each class.
+
+* ``regport`` sets and then releases the kill bit of account 40 at nine phases
+  of the request against the event train. Each phase runs twelve groups of an
+  order over its quantity limit (rule 1 or killed), an order within it
+  (accepted or killed) and the order's cancel (accepted, or no position when
+  the order was killed). The wait for the acknowledge fails when no racing
+  event was sampled after it. In the function checks below the run classed
+  20 events before the request, 217 between and 195 after the acknowledge.
+* ``inject`` arms ``INJECT`` for state rows, posts a new arming for limit rows
+  up to three core cycles before ``reg_req`` rises, and sends one ack one to
+  four cycles after the post, 72 rounds in all. It then reads ``INJECT``,
+  which must hold the written value with its armed bit, counts the state row's
+  corrected error (one when the ack took the earlier flip, none when it came
+  after the write) and checks that the next limit commit takes the new flip.
+* ``reset_core`` posts a write of ``GLOBAL_LIMIT`` 11 in mid-traffic and
+  lands a core reset 1 to 48 cycles after it, with a reset of about 40 cycles,
+  and again at 13 to 35 cycles with a reset of three cycles. The read after
+  the sweep must find the written value when ``reg_ack`` rose after
+  ``event_ready``, the reset value when it rose before ``rst_n`` fell or while
+  it was low, and either when it rose in between. The check that ``reg_ack``
+  does not rise while the core is in reset or initializing lets it rise only
+  for a request raised before ``rst_n`` fell, up to the fourth edge of
+  ``reg_clk`` after. In the function checks below the run counted 28 writes
+  made once, 12 made again and 12 either way, and 40 acknowledges while the
+  core was in reset or initializing, the latest at the third edge of
+  ``reg_clk`` after ``rst_n`` fell.
+* ``reset_reg`` raises a stray write after the release of ``reg_rst_n`` and
+  drops it so that the port sees it at the first edge, the second or both,
+  and then reads the register, with reset lengths of one to three cycles and
+  in mid-traffic. A read raised just before the third edge checks the first
+  edge that takes a request.
+
 Results
 -------
 
-From the whole sign-off run on run R12 (commit a26e285, 16 rules), which
-passed:
+Before these cases, from the whole sign-off run of run R12 (commit a26e285, 16
+rules), which passed:
 
 .. list-table::
    :header-rows: 1
@@ -61,34 +114,104 @@ passed:
    * - mutants
      - 26 of 30 caught, and 19 of 20 in control logic
 
-At 16 rules a sixth mutant first survived: ``inject_used`` stuck at 0 in the
-gate that closes an armed injection, which lets one injection flip two limit or
-symbol writes in consecutive cycles. The case ``ecc/injection_hits_one_write``
-now arms an injection against a commit and a waiting scrub at 16 offsets in
-each of three sweeps and catches it. The bar of 26 is met with no margin.
+The testbench, cases and model did not change between a26e285 and f03ecb9.
+
+With them, from the function checks (design, bench, coverage and mutants) on
+the changes over commit f03ecb9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design
+     - passes
+   * - bench
+     - 8 of 9 runs pass, in 2.6 s of RTL simulation for all nine; ``inject`` fails with 32 mismatches; latency 7 cycles, 500.0 events per thousand cycles
+   * - coverage
+     - not scored, because a run fails
+   * - mutants
+     - not scored, because ``inject`` fails with no mutant on
+
+The same checks on a copy of that tree without the ``inject`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 8 runs pass in 1.9 s of RTL simulation
+   * - coverage
+     - 99.7% of lines and 99.1% of branches
+   * - mutants
+     - 27 of 30 caught, and 19 of 20 in control logic
+
+The mutant newly caught is ``u_reg_reset_sync.stage1_q`` stuck at 1, by
+``reset_reg``: it lets the port take the stray write at the second edge after
+the release. The full set of nine runs can only be scored once ``inject``
+passes, which needs the RTL fix below. The nine runs take 2.6 s of the bench's
+40 s. Gate-level simulation has not been run with the new cases.
+
+Listed miss
+~~~~~~~~~~~
+
+``inject`` fails on the RTL. In 16 of its 72 rounds ``INJECT`` reads
+0x00050028 after 0x00150028 was written and acknowledged, so the new arming is
+lost, and the next limit commit is not flipped. The register write lands in
+the core at the edge where the ack's state write-back takes the earlier
+arming. ``reg_map`` gives the write priority over ``inject_used`` only in the
+cycle after that edge, when ``inject_used`` is high, so the pulse then clears
+the armed bit that the write has just set. The interface note requires the
+earlier flip to be applied and ``INJECT`` to keep the written value, armed bit
+included. A write that lands one edge later, in the cycle of ``inject_used``,
+keeps its armed bit, as the comment in ``reg_map`` intends. The RTL is frozen,
+and the case stays in as it is.
+
+Earlier, at 16 rules, a sixth mutant first survived: ``inject_used`` stuck at 0
+in the gate that closes an armed injection, which lets one injection flip two
+limit or symbol writes in consecutive cycles. The case
+``ecc/injection_hits_one_write`` arms an injection against a commit and a
+waiting scrub at 16 offsets in each of three sweeps and catches it.
 
 Survivors and gaps
 ------------------
 
-The mutants that survive, each read against the RTL:
+The mutants that survive the run on the copy without ``inject``, each read
+against the RTL:
 
 * ``u_table_access.state_enable[0]`` stuck at 1 and the reset term of
-  ``position_enable`` stuck at 1 turn an SRAM on while it is idle or in reset.
-  The extra reads are never used, so no port shows them.
-* ``u_reg_reset_sync.stage1_q`` stuck at 1 shortens the release of the
-  register port reset by one cycle, which no port timing pins down.
+  ``position_enable`` stuck at 1 turn an SRAM on while it is idle or at the
+  first edge of a core reset, where a pending write-back or read gets through.
+  The sweep rewrites every word before any read, and read data are captured
+  only after a read of the event's own, so no port shows them. The sign-off's
+  proof logs for both (``spread``) show a difference first at cycle 2,056
+  from a zero start, just after the first sweep, and the check did not set
+  them aside as idle RAM pins. A write-back let through at the first edge of
+  a core reset fits that cycle.
 * The enable of a counter's clock gate stuck at 1 clocks the counter in every
   cycle, which changes power but not function.
 * ``count_q != '1`` stuck at 1 in a rule unit removes the saturation of its
   counter, which only 2^32 rejects would show.
 
-What the testbench does not reach: counter saturation at 2^32, a write to
-``INJECT`` in the same cycle as the write that uses the earlier arming, a write
-made twice when a core reset lands between the core's acknowledge and
-``reg_ack``, and a kill against an order in flight other than one sampled
-before the request. Whether ``ecc/scrub_races_commit`` hits the race itself is
-not visible at the ports; 24 limit and 12 symbol offsets were swept, and the
-commit won every time.
+What the testbench does not reach:
+
+* Counter saturation at 2^32. A counter can only be cleared through the
+  port, so reaching its top takes 2^32 counted events, over five seconds of
+  core time.
+* The SRAM pins. The RTL assertion that no SRAM is enabled in reset is
+  checked in every bench run on the RTL, but the mutation check reads the RTL
+  with its assertions left out and simulates the flattened mutated design, so
+  in a mutant run nothing looks at the macro pins. The testbench sees only the
+  ports and may not reach inside the design, and no port shows an SRAM that
+  is enabled while idle, or at the first edge of a core reset: any word then
+  written is rewritten by the sweep before it can be read, and the extra
+  read data are never captured.
+* Whether ``ecc/scrub_races_commit`` hits the race itself is not visible at
+  the ports; 24 limit and 12 symbol offsets were swept, and the commit won
+  every time. Whether a stray request is ignored and the third edge takes the
+  next one is visible, but which edge took a request that was held through
+  the release is not.
 
 A four-state simulation that holds ``rst_n`` low from time zero, with no
 falling edge, fires the no-SRAM-in-reset assertion of ``table_access`` at the

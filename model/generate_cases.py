@@ -1,4 +1,5 @@
 import argparse
+import copy
 import os
 import random
 
@@ -26,6 +27,14 @@ OP_CORE_RESET = 0x09
 OP_REG_RESET = 0x0A
 OP_BUDGET = 0x0B
 OP_REG_PENDING = 0x0C
+OP_EVENT_RACE = 0x0D
+OP_EVENT_LINKED = 0x0E
+OP_REG_ALIGN = 0x0F
+
+# How a read picks between its two expected values
+SELECT_NONE = 0
+SELECT_RACE = 1              # by what the last racing event saw
+SELECT_REPEATED = 2          # by whether the posted write was made again after a core reset
 
 # Cycle estimates for the watchdog budget, generous on purpose.
 REGISTER_CYCLES = 160
@@ -53,6 +62,8 @@ class Case:
         self.deferred = []
         self.misses = 0
         self.listing = []
+        self.race_model = None
+        self.racing_write = None
         self._emit(OP_BUDGET, text="watchdog budget")
 
     # Lines and time
@@ -84,17 +95,30 @@ class Case:
             self.idle(QUIET_CYCLES - self.quiet)
 
     # Events
-    def send(self, kind, side, account, symbol, quantity, price, done=0, gap=2, reserved=0, mask=0xFFFF):
+    def send(self, kind, side, account, symbol, quantity, price, done=0, gap=2, reserved=0, mask=0xFFFF,
+             race=False, linked=False):
+        # While a register write races the events, each event runs on two models, one that takes the
+        # write after every racing event and one that takes it before. A racing event may see either
+        # value, and a linked event follows what the racing event before it saw.
         if gap < 1:
             raise ValueError("an event needs a gap of at least one cycle")
         self.tag = (self.tag + 1) & 0x3FF
         word = make_event(kind, side, account, symbol, self.tag, quantity, price, done, reserved)
         model_gap = None if self.since_event is None else self.since_event + gap
         verdict = self.model.event(word, model_gap)
+        verdict_new = verdict if self.race_model is None else self.race_model.event(word, model_gap)
         names = ("new", "ack", "fill", "cancel")
-        self._emit(OP_EVENT, gap, mask << 16 | verdict, word,
-                   f"{names[kind]} {'sell' if side else 'buy'} account {account} symbol {symbol} quantity "
-                   f"{quantity} price {price} done {done} gap {gap} tag {self.tag} -> reason {verdict & 0x1F}")
+        text = (f"{names[kind]} {'sell' if side else 'buy'} account {account} symbol {symbol} quantity "
+                f"{quantity} price {price} done {done} gap {gap} tag {self.tag} -> reason {verdict & 0x1F}")
+        if race or linked:
+            if self.race_model is None:
+                raise ValueError("a racing event needs a racing register write")
+            self._emit(OP_EVENT_RACE if race else OP_EVENT_LINKED, gap | verdict_new << 16, mask << 16 | verdict,
+                       word, f"{'racing' if race else 'linked'} {text} or {verdict_new & 0x1F}")
+        else:
+            if verdict_new != verdict:
+                raise AssertionError(f"{self.name}: an event outside the race depends on the racing write")
+            self._emit(OP_EVENT, gap, mask << 16 | verdict, word, text)
         self._advance(gap)
         self.since_event = 0
         self.quiet = 0
@@ -172,38 +196,104 @@ class Case:
             self.deferred.append((address, data))
         else:
             self.model.reg_write(address, data)
+            if self.race_model is not None:
+                self.race_model.reg_write(address, data)
         if asynchronous:
             self._advance(1)
         else:
             self._unknown_time(REGISTER_CYCLES, 16)
 
-    def read(self, address, mask=ALL_ONES, quiet=True, add_not_ready=False, asynchronous=False):
+    def read(self, address, mask=ALL_ONES, quiet=True, add_not_ready=False, asynchronous=False, queued=False,
+             select=SELECT_NONE, value_new=None):
         if quiet:
             self.quiesce()
         value = self.model.reg_read(address)
-        self._emit(OP_REG_READ, address | int(asynchronous) << 16, value, mask | int(add_not_ready) << 32,
-                   f"read {address:04x} -> {value:08x} mask {mask:08x}")
+        if value_new is None:
+            value_new = value
+        d = mask | int(add_not_ready) << 32
+        if select != SELECT_NONE:
+            d |= select << 33 | value_new << 64
+        self._emit(OP_REG_READ, address | int(asynchronous) << 16 | int(queued) << 17, value, d,
+                   f"read {address:04x} -> {value:08x}"
+                   + (f" or {value_new:08x}" if select != SELECT_NONE else "") + f" mask {mask:08x}"
+                   + (" after the running access" if queued else ""))
         if asynchronous:
             self._advance(1)
         else:
             self._unknown_time(REGISTER_CYCLES, 16)
         return value
 
+    # Register writes that race events
+    def race_write(self, address, data, quiet=True):
+        if quiet:
+            self.quiesce()
+        self._emit(OP_REG_WRITE, address | 1 << 16, data & ALL_ONES,
+                   text=f"write {address:04x} {data & ALL_ONES:08x} posted, racing the events after it")
+        self.race_model = copy.deepcopy(self.model)
+        self.race_model.reg_write(address, data)
+        self.racing_write = (address, data)
+        self._advance(1)
+
+    def align_to_reg_clk(self, cycles=1):
+        self._emit(OP_REG_ALIGN, cycles, text=f"step until reg_clk falls in {cycles} to {cycles + 1} cycles")
+        self._unknown_time(10, 0)
+
+    def race_read(self, address, mask=ALL_ONES):
+        return self.read(address, mask, select=SELECT_RACE, value_new=self.race_model.reg_read(address))
+
+    def race_end(self):
+        # Both models must agree again, counters included, before one of them is dropped.
+        for address in READABLE:
+            if self.model.reg_read(address) != self.race_model.reg_read(address):
+                raise AssertionError(f"{self.name}: register {address:04x} still depends on the race")
+        for table in ("state_ram", "limit_ram", "position_ram", "symbol_ram"):
+            if getattr(self.model, table) != getattr(self.race_model, table):
+                raise AssertionError(f"{self.name}: {table} still depends on the race")
+        self.race_model = None
+
+    # A posted write that a core reset meets is made again after the reset, unless its acknowledge had
+    # already crossed to reg_clk. The model leaves the write out, and the read after the reset names
+    # both values.
+    def post_through_reset(self, address, data):
+        self._emit(OP_REG_WRITE, address | 1 << 16, data & ALL_ONES,
+                   text=f"write {address:04x} {data & ALL_ONES:08x} posted, met by a core reset")
+        self._advance(1)
+
+    def repeat_read(self, address, data):
+        repeated = copy.deepcopy(self.model)
+        repeated.reg_write(address, data)
+        return self.read(address, select=SELECT_REPEATED, value_new=repeated.reg_read(address))
+
     def expect_pending(self):
         self._emit(OP_REG_PENDING, text="the posted access must not be acknowledged yet")
 
-    def wait_register(self):
-        self._emit(OP_REG_WAIT, text="wait for the posted register access")
+    def wait_register(self, past_acknowledge=False):
+        self._emit(OP_REG_WAIT, int(past_acknowledge), text="wait for the posted register access"
+                   + (", which racing events must outlast" if past_acknowledge else ""))
         for address, data in self.deferred:
             self.model.reg_write(address, data)
         self.deferred = []
+        if self.racing_write is not None:
+            self.model.reg_write(*self.racing_write)
+            self.racing_write = None
         self._unknown_time(REGISTER_CYCLES, 0)
 
-    def reg_reset(self, hold=3, delay=0, request=None, asynchronous=False):
+    def reg_reset(self, hold=3, delay=0, request=None, asynchronous=False, stray=None, settle=0):
         # An abandoned write may or may not reach the core, so the cases only abandon writes
         # that leave the register as it is, commits of the row already there, or a repair held
-        # long enough that it has certainly reached the core, where it then completes.
+        # long enough that it has certainly reached the core, where it then completes. A stray
+        # request (write, address, data, first, edges) is raised `first` falling edges of reg_clk
+        # after the release and held over `edges` rising edges, all before the third rising edge,
+        # so it must change nothing. The next access waiting behind the reset rises `settle` + 1
+        # falling edges after the release or the stray request.
         b, d = 0, 0
+        if stray is not None:
+            write, address, data, first, edges = stray
+            if first + edges > 2:
+                raise ValueError("a stray request must be dropped before the third edge after the release")
+            b |= 1 << 10 | int(write) << 11 | first << 12 | edges << 15
+            d |= (address & 0xFFFF) << 48 | (data & ALL_ONES) << 64
+        b |= settle << 18
         if request is not None:
             write, address, data = request
             if write and address not in (LIMIT_COMMIT, PRICE_COMMIT, REPAIR_COMMIT) \
@@ -211,10 +301,11 @@ class Case:
                 raise ValueError("an abandoned write must not change its register")
             if write and address in (LIMIT_COMMIT, PRICE_COMMIT, REPAIR_COMMIT):
                 self.deferred.append((address, data))
-            b = (delay & 0xFF) | 1 << 8 | int(write) << 9
-            d = (address & 0xFFFF) | (data & ALL_ONES) << 16
+            b |= (delay & 0xFF) | 1 << 8 | int(write) << 9
+            d |= (address & 0xFFFF) | (data & ALL_ONES) << 16
         self._emit(OP_REG_RESET, hold | int(asynchronous) << 16, b, d,
-                   f"register port reset for {hold} cycles, request {request}, delay {delay}")
+                   f"register port reset for {hold} cycles, request {request}, delay {delay}, "
+                   f"stray {stray}, settle {settle}")
         if asynchronous:
             self._advance(1)
         else:
@@ -339,6 +430,17 @@ class Case:
                 for step, text in enumerate(self.listing):
                     handle.write(f"{step + 1:5d} {text}\n")
         return path, len(self.lines)
+
+
+# Every address that reads other than zero
+READABLE = ([STATUS, RULE_ENABLE, INJECT, ERROR_CAPTURE, CORRECTED_COUNT, UNCORRECTABLE_COUNT]
+            + [rule_shift_address(rule) for rule in range(1, 17)]
+            + [global_limit_address(rule) for rule in range(11, 17)]
+            + [reason_count_address(reason) for reason in range(24)]
+            + [LIMIT_STAGE_BASE + word for word in range(4)]
+            + [PRICE_STAGE_BASE + word for word in range(3)]
+            + [REPAIR_STAGE_BASE + word for word in range(4)]
+            + [KILL_BASE + word for word in range(16)])
 
 
 def symbol_for_set(account, set_index):
@@ -971,6 +1073,7 @@ def regport():
 
     limit_and_symbol_commits(case)
     kill_bits(case)
+    kill_races_orders(case)
     every_counter(case)
     injection_armed_status(case)
     return case
@@ -1060,6 +1163,41 @@ def kill_bits(case):
             case.cancel(BUY, account, 400, way["open_buy"], 100, done=1)
     for account in accounts:
         case.probe(account, 402, 5)
+
+
+def kill_races_orders(case):
+    # A kill, and then its release, posted while orders on the account run at a gap of two, from
+    # before the request rises until well after the acknowledge. Orders sampled before the request
+    # see the old kill bit and orders after the acknowledge the new one; those in between may see
+    # either. Every racing order leaves the rows as they were whichever bit it saw: an order over
+    # its quantity limit fails rule 1 or is killed, and an order within it is either accepted and
+    # then cancelled, or killed, and then its cancel finds no position.
+    account, symbol = 40, 404
+    case.load_limits(account, [5, 0x7FFF, 0x7FFF, 0x7FFF, 0x7FFF, 0x7FFF, 0x7FFF, 0x7FFF])
+    case.load_symbol(symbol, 1000, 999, 1000)
+    for offset in range(9):
+        for killed in (True, False):
+            before = KILLED if not killed else ACCEPTED
+            case.expect(before, case.new(BUY, account, symbol, 2, 100), "kill race: old bit")
+            if before == ACCEPTED:
+                case.expect(ACCEPTED, case.cancel(BUY, account, symbol, 2, 100, done=1), "kill race: cleanup")
+            case.idle(offset)
+            word = case.model.kill[account // 32] ^ 1 << (account % 32)
+            case.race_write(kill_address(account), word, quiet=False)
+            for step in range(12):
+                case.new(BUY, account, symbol, 9, 100, race=True)
+                case.new(BUY, account, symbol, 2, 100, race=True)
+                case.cancel(BUY, account, symbol, 2, 100, done=1, linked=True)
+            case.wait_register(past_acknowledge=True)
+            for reason in (ACCEPTED, 1, KILLED, MISSING_POSITION):
+                case.write(reason_count_address(reason), 0)
+            case.race_end()
+            after = KILLED if killed else ACCEPTED
+            case.expect(after, case.new(BUY, account, symbol, 2, 100), "kill race: new bit")
+            if after == ACCEPTED:
+                case.expect(ACCEPTED, case.cancel(BUY, account, symbol, 2, 100, done=1), "kill race: cleanup")
+    case.probe(account, 405, 5)
+    case.probe(account, 405, 6)
 
 
 def every_counter(case):
@@ -1461,6 +1599,44 @@ def injection_hits_one_write(case):
         case.write(CORRECTED_COUNT, 0)
 
 
+def inject():
+    case = Case("inject", seed=99)
+    case.start()
+    case.open_config([56], [600])
+    inject_write_meets_its_use(case)
+    return case
+
+
+def inject_write_meets_its_use(case):
+    # INJECT is armed for state rows, and a new arming for limit rows is written while one ack runs.
+    # The ack's state write-back takes the earlier flip if it commits before the register write lands,
+    # or in the same cycle, and none after. The write is posted zero to three cycles before reg_req
+    # rises and the ack one to four cycles after the post, which sweeps the commit across the edge
+    # where the write lands. Whatever the order, INJECT then reads the written value with its armed
+    # bit, and the next limit write takes the new flip.
+    account, symbol = 56, 600
+    armed_for_limits = 1 << 20 | LIMIT_TABLE << 18 | 1 << 16 | 40
+    for repeat in range(6):
+        for ahead, offset in [(ahead, offset) for ahead in (1, 2, 3) for offset in (1, 2, 3, 4)]:
+            case.inject(STATE_TABLE, 9)
+            case.quiesce()
+            case.align_to_reg_clk(ahead)
+            case.race_write(INJECT, armed_for_limits, quiet=False)
+            case.ack(BUY, account, symbol, gap=offset, race=True)
+            case.wait_register()
+            case.race_read(INJECT)
+            flush_window(case)
+            case.ack(BUY, account, symbol, gap=10)
+            case.race_read(CORRECTED_COUNT)
+            case.write(CORRECTED_COUNT, 0)
+            case.write(reason_count_address(MISSING_POSITION), 0)
+            case.race_end()
+            case.load_limits(account, WIDE_OPEN)
+            case.ack(BUY, account, symbol)
+            case.read(CORRECTED_COUNT)
+            case.write(CORRECTED_COUNT, 0)
+
+
 def repair_between_events(case):
     # A repair needs an empty slot, which traffic at a gap of 3 leaves. Events on the other way
     # of the repaired set, and on the account of the repaired way, run at that gap before,
@@ -1529,6 +1705,7 @@ def reset_core():
     config_cleared(case)
     window_cleared(case)
     request_during_idle_reset(case)
+    reset_meets_register_write(case)
     return case
 
 
@@ -1595,6 +1772,30 @@ def request_during_idle_reset(case):
     case.read(global_limit_address(11))
 
 
+def reset_meets_register_write(case):
+    # A write of GLOBAL_LIMIT 11 posted in mid-traffic, with the core reset swept across the access
+    # from before the core takes the request until after reg_ack rises. The write is made again after
+    # the sweep when the reset clears the core's acknowledge before reg_clk has sampled it, and then
+    # reg_ack rises after event_ready. Otherwise the reset clears the written value, and reg_ack rises
+    # before the reset or within its first edges. A reset shorter than the acknowledge's way back can
+    # end before reg_ack rises, and the core may then take the request once more. The reset also
+    # discards the events in flight.
+    rounds = [(offset, 40 + offset % 4) for offset in range(48)] + [(offset, 3) for offset in range(12, 36, 2)]
+    for offset, hold in rounds:
+        value = 0x5000 + offset
+        case.align_to_reg_clk(1)
+        case.post_through_reset(global_limit_address(11), value)
+        for step in range(offset // 2):
+            case.ack(BUY, 73, 700)
+        case.idle(offset % 2)
+        case.core_reset(hold)
+        case.wait_ready()
+        case.wait_register()
+        case.repeat_read(global_limit_address(11), value)
+        case.write(global_limit_address(11), case.model.reg_read(global_limit_address(11)))
+    case.read(reason_count_address(MISSING_POSITION))
+
+
 def reset_reg():
     case = Case("reset_reg", seed=77)
     case.start()
@@ -1619,6 +1820,7 @@ def reset_reg():
         case.read(LIMIT_STAGE_BASE)
     case.reg_reset(hold=4)
     case.read(STATUS)
+    first_edge_after_release(case)
 
     # in the middle of traffic, which goes on untouched
     case.set_global(12, ALL_ONES)
@@ -1659,6 +1861,37 @@ def reset_reg():
     case.read(reason_count_address(ACCEPTED))
     case.read(rule_shift_address(1))
     return case
+
+
+def first_edge_after_release(case):
+    # The register port takes reg_req from the third rising edge of reg_clk after reg_rst_n rises.
+    # A stray write raised after the release and dropped before that edge changes nothing and gets
+    # no acknowledge, whether the port saw it at the first edge, the second or both. A read raised
+    # so that the third edge is the first to see it is answered, and so is one raised a cycle later.
+    target = global_limit_address(13)
+    case.set_global(13, 0x13579)
+    strays = [None, (0, 1), (1, 1), (0, 2), None]
+    for hold in (1, 2, 3):
+        for index, stray in enumerate(strays):
+            settle = 1 if index == 0 else 0
+            if stray is not None:
+                stray = (True, target, 0xBAD00 + 16 * hold + index, *stray)
+            case.reg_reset(hold=hold, stray=stray, settle=settle, asynchronous=True)
+            case.read(target, queued=True)
+    # the same in mid-traffic, with the read posted behind the reset
+    for round_index, stray in enumerate([(1, 1), (0, 2), None]):
+        for step in range(4):
+            case.new(BUY, 80, 800, 1, 100)
+            case.cancel(BUY, 80, 800, 1, 100, done=1)
+        if stray is not None:
+            stray = (True, target, 0xBAD80 + round_index, *stray)
+        case.reg_reset(hold=2, stray=stray, settle=int(stray is None), asynchronous=True)
+        case.read(target, queued=True, quiet=False, asynchronous=True)
+        for step in range(16):
+            case.new(BUY, 80, 800, 1, 100)
+            case.cancel(BUY, 80, 800, 1, 100, done=1)
+        case.wait_register()
+    case.read(target)
 
 
 def init():
@@ -1707,6 +1940,7 @@ RUNS = {
     "rules": rules,
     "regport": regport,
     "ecc": ecc,
+    "inject": inject,
     "reset_core": reset_core,
     "reset_reg": reset_reg,
     "init": init,
