@@ -450,6 +450,12 @@ an aspect of 1.2 is a core of 259.2 x 216.0 um inside a die of 263.52 x 220.32
 um (58,059 um2). The frozen netlist starts at 52.5% utilization in it. Later
 changes to the RTL need a reason from a report, a review or a failing test.
 
+One change has been made since, for a failing test. A write to ``INJECT`` at
+the edge where a table write took the earlier arming lost its armed bit, and
+``reg_map`` now keeps it (testbench run ``inject``, described in the
+verification note). The RTL with that fix synthesizes to 36,448 cells, of
+which 7,479 are registers.
+
 Floorplan
 ---------
 

@@ -175,13 +175,26 @@ module reg_map
     end
   end
 
-  // A write to INJECT wins over the flip that uses the previous arming in the same cycle.
+  // inject_used comes one cycle after the flip that it reports. A write to INJECT at the edge of that flip
+  // must keep its armed bit, so the pulse that follows such a write is ignored.
+  logic                      inject_write;
+  logic                      inject_written_q;
+
+  assign inject_write = write_start & (addr == ADDR_INJECT);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      inject_written_q <= 1'b0;
+    else
+      inject_written_q <= inject_write;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n)
       inject_armed_q <= 1'b0;
-    else if (write_start && addr == ADDR_INJECT)
+    else if (inject_write)
       inject_armed_q <= wdata[20];
-    else if (inject_used)
+    else if (inject_used && !inject_written_q)
       inject_armed_q <= 1'b0;
   end
 
