@@ -151,12 +151,26 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 0
      - 48,528
      - 6,926 um2
+   * - R14
+     - RTL fix in ``reg_map`` for ``INJECT``, same flow as R13
+     - ECO
+     - +47.0 ps
+     - 0
+     - +9.0 ps
+     - 165 on 171 edges
+     - 0
+     - 48,088
+     - 6,738 um2
 
 R1's ECO timed its routed design without wires, because the extraction never reached the timer.
 R1's cell area was not printed by the flow of that time, and its log was not kept, so it cannot be given.
 R5's clock tree stage ended at -116.8 ps, which the route stage repaired. R1 to R7 ran the RTL with
 ``NUM_RULES`` at 12, and R8 to R13 the RTL with 16 rules. The whole sign-off run on R12 passed (see the
-record of the whole sign-off run). R13 adds the typical corner to the flow's hold repair. Hold slacks up to
+record of the whole sign-off run). R13 adds the typical corner to the flow's hold repair. R14 runs the same flow on the RTL with the one fix
+made after the freeze, which synthesized to 612 fewer cells than the frozen RTL. Sign-off's slack, size,
+placement, routing, power, electrical and bench checks on R14 passed with setup +60.2 ps and hold +18.6 (SS),
++10.1 (TT) and +9.0 (FF) ps, and were recorded into ``signoff.csv`` (``signoff run --only ... --record``),
+because the new netlist moved setup slack by more than the record check's 2% of the period. Hold slacks up to
 R12 are the flow's worst over the slow and fast corners, and from R13 over all three.
 
 Records

@@ -2,16 +2,16 @@ name,figure,value
 exposure_bank,bench_cycles,13849
 exposure_bank,bench_events_per_kcycle,500
 exposure_bank,bench_latency_cycles,7
-exposure_bank,cell_area_um2,6925.67
+exposure_bank,cell_area_um2,6738.18
 exposure_bank,core_area_um2,51158.3
 exposure_bank,die_area_um2,58058.7
 exposure_bank,excepted_endpoints,344
 exposure_bank,exceptions,12
-exposure_bank,hold_slack_ns,0.004416
+exposure_bank,hold_slack_ns,0.009002
 exposure_bank,max_delays_ns,1.2412
 exposure_bank,period_ns,1.2412
-exposure_bank,power_mw,43.1153
-exposure_bank,setup_slack_ns,0.083289
-exposure_bank,synth_cells,37050
+exposure_bank,power_mw,42.9572
+exposure_bank,setup_slack_ns,0.060228
+exposure_bank,synth_cells,36438
 exposure_bank,timed_endpoints,33662
-exposure_bank,wire_length_um,491948
+exposure_bank,wire_length_um,492824
