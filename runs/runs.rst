@@ -170,7 +170,7 @@ record of the whole sign-off run). R13 adds the typical corner to the flow's hol
 made after the freeze, which synthesized to 612 fewer cells than the frozen RTL. Sign-off's slack, size,
 placement, routing, power, electrical and bench checks on R14 passed with setup +60.2 ps and hold +18.6 (SS),
 +10.1 (TT) and +9.0 (FF) ps, and were recorded into ``signoff.csv`` (``signoff run --only ... --record``),
-because the new netlist moved setup slack by more than the record check's 2% of the period. Hold slacks up to
+because the new netlist moved the cell area by 2.7%, more than the record check allows (2%). Hold slacks up to
 R12 are the flow's worst over the slow and fast corners, and from R13 over all three.
 
 Records
