@@ -121,15 +121,19 @@ $(GDS): $(FLOW_DIR)/eco.odb scripts/gds_merge.py
 
 # HAND-OFF VIEWS
 # The timing models come from a copy of the constraints without the input driver, which the model would
-# otherwise count into every arc. Each corner has a session of its own.
+# otherwise count into every arc. Each corner has a session of its own. The constraints handed off are the
+# source file, and the netlist is written from the final DEF as sign-off writes the one that it simulates.
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := slow fast
 VIEWS_SDC := $(VIEWS_DIR)/$(TOP).views.sdc
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).done) $(VIEWS_DIR)/$(TOP).gds
-	@ls $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef \
-		$(VIEWS_DIR)/$(TOP)_$(corner).sdc)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).done) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v \
+		$(VIEWS_DIR)/$(TOP).sdc
+	@commit="$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
+	cd $(VIEWS_DIR) && { echo "commit $$commit"; \
+		sha256sum $(TOP).gds $(TOP).lef $(TOP).v $(TOP).sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef); } > manifest.txt
+	@cat $(VIEWS_DIR)/manifest.txt
 
 $(VIEWS_SDC): $(SDC)
 	@mkdir -p $(VIEWS_DIR)
@@ -141,6 +145,15 @@ $(VIEWS_DIR)/%.done: $(FLOW_DIR)/eco.odb $(VIEWS_SDC) flow/views.tcl $(FLOW_COMM
 	@touch $@
 
 $(VIEWS_DIR)/$(TOP).gds: $(GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/eco.odb scripts/views_netlist.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_DEF=$(FINAL_DEF) VIEWS_NETLIST=$@ VIEWS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
+		openroad -exit -no_splash scripts/views_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -5 $(VIEWS_DIR)/netlist.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).sdc: $(SDC)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -197,13 +210,15 @@ layout-picture: $(FLOW_DIR)/eco.odb
 # SIGN-OFF
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks.
 # Each step runs even when an earlier one failed, and the target fails if any did.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) eco
 	$(MAKE) gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	for check in trunk-share slvt-share check-floorplan scan-shift four-state grade-rules; do \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in trunk-share slvt-share check-floorplan scan-shift four-state grade-rules views-check views-check-fails; do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -214,3 +229,4 @@ clean-flow:
 
 include tests/checks.mk
 include tests/ci.mk
+include tests/views.mk

@@ -1,75 +1,551 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``exposure_bank`` in the
-gateway. The block is flat, with its ten SRAM macros inside, and is handed
-over as GDS, LEF, Liberty for the slow and fast corners, the netlist, SPEF and
-the constraints by mode. The port behaviour is in the interface note.
+``exposure_bank`` is a flat ASAP7 block of 263.52 x 220.32 um with its ten
+SRAM macros inside and 48,517 placed cells. These notes give what the chip
+team needs to place it, feed it and time it. The port behaviour is in the
+interface note. Figures come from run R12, the layout on which the whole
+sign-off run passed, unless another run is named.
+
+Hand-off views
+--------------
+
+``make views`` writes the views to ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``exposure_bank.gds``
+     - layout with the single top cell ``exposure_bank``
+   * - ``exposure_bank.lef``
+     - abstract with pins, supply straps and obstructions
+   * - ``exposure_bank.v``
+     - routed netlist without taps, fill and decap cells
+   * - ``exposure_bank.sdc``
+     - the block's constraints for both modes and every corner
+   * - ``exposure_bank_slow.lib``, ``exposure_bank_fast.lib``
+     - timing models at SS (0.63 V, 100 C) and FF
+   * - ``exposure_bank_slow.spef``, ``exposure_bank_fast.spef``
+     - parasitics of the routed block
+
+The two SPEF files come from one extraction, because the kit has a single set
+of RC rules. The netlist is the file that the gate-level simulation of the
+sign-off run read, byte for byte. The GDS is the file that its DRC and LVS
+read. The kit has no layout for the SRAMs, so the GDS holds
+``fakeram_256x128``, ``fakeram7_256x256`` and ``fakeram7_2048x39`` as empty
+cells, and the chip's merge must fill them.
+
+``make views-check`` reads every view back after the whole sign-off run, and
+``make views-check-fails`` shows that each of those checks refuses a broken
+copy.
+
+Outline and pins
+----------------
+
+The outline is 263.52 x 220.32 um (58,058.7 um2) with its origin at the lower
+left corner. Every signal pin is a single rectangle on the die edge. The pins
+on M4 and M5 are 0.024 x 0.084 um and ``clk`` is 0.32 x 0.16 um. The span
+gives where a bus lies along its edge, in um from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - layer
+     - edge
+     - span
+   * - ``clk``
+     - in
+     - 1
+     - M6
+     - west
+     - 110.08 to 110.24
+   * - ``rst_n``
+     - in
+     - 1
+     - M4
+     - west
+     - 95.71 to 95.74
+   * - ``event_valid``
+     - in
+     - 1
+     - M4
+     - west
+     - 95.81 to 95.83
+   * - ``event_data``
+     - in
+     - 128
+     - M4
+     - west
+     - 95.90 to 108.12
+   * - ``event_ready``
+     - out
+     - 1
+     - M4
+     - west
+     - 112.22 to 112.25
+   * - ``verdict_valid``
+     - out
+     - 1
+     - M4
+     - west
+     - 124.42 to 124.44
+   * - ``verdict_data``
+     - out
+     - 16
+     - M4
+     - west
+     - 114.24 to 130.87
+   * - ``reg_clk``
+     - in
+     - 1
+     - M5
+     - north
+     - 64.42 to 64.44
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - M5
+     - north
+     - 63.36 to 63.38
+   * - ``reg_req``
+     - in
+     - 1
+     - M5
+     - north
+     - 63.46 to 63.48
+   * - ``reg_write``
+     - in
+     - 1
+     - M5
+     - north
+     - 59.62 to 59.64
+   * - ``reg_addr``
+     - in
+     - 16
+     - M5
+     - north
+     - 62.40 to 67.70
+   * - ``reg_wdata``
+     - in
+     - 32
+     - M5
+     - north
+     - 59.71 to 63.29
+   * - ``reg_ack``
+     - out
+     - 1
+     - M5
+     - north
+     - 65.38 to 65.40
+   * - ``reg_rdata``
+     - out
+     - 32
+     - M5
+     - north
+     - 63.55 to 66.94
+   * - ``scan_in``
+     - in
+     - 16
+     - M5
+     - south
+     - 4.99 to 6.46
+   * - ``scan_out``
+     - out
+     - 16
+     - M5
+     - south
+     - 66.24 to 67.70
+   * - ``scan_en``
+     - in
+     - 1
+     - M5
+     - south
+     - 66.14 to 66.17
+   * - ``test_mode``
+     - in
+     - 1
+     - M5
+     - south
+     - 65.86 to 65.88
+   * - ``VDD``, ``VSS``
+     - inout
+     - 1
+     - M9, M8
+     - all
+     - see Power
+
+The abstract obstructs each macro on M1 to M4 and the monitor keep-out on M1
+to M7. Elsewhere it gives the block's own wires and cells shape by shape
+rather than as one blockage, so a router may pass over the block on free
+tracks unless the chip adds a blockage of its own.
 
 Clocks
 ------
 
-* ``clk`` is 805.66 MHz (1.2412 ns) and enters on M6 in the middle of the west
-  edge. The block's own tree starts at a root buffer beside the pin, so the
-  chip's clock net should end at the pin on M6 or M7.
-* ``reg_clk`` is 100 MHz and asynchronous to ``clk``. The block synchronizes
-  every crossing itself.
-* In ``shift`` mode both clocks run at 10 ns.
+``clk`` runs at 805.66 MHz (1.2412 ns) and ``reg_clk`` at 100 MHz. They are
+asynchronous, and the block synchronizes every crossing itself. In ``shift``
+mode both run at 10 ns. The root buffer of the block's tree sits beside the
+``clk`` pin, so the chip's clock net should end at the pin on M6 or M7.
+
+The insertion delay below is the mean clock arrival at the block's registers,
+from the clock pin driven by ``BUFx4_ASAP7_75t_R``, as the whole sign-off run
+measured it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 248.4 ps
+     - 184.6 ps
+     - 145.5 ps
+   * - ``reg_clk``
+     - 135.8 ps
+     - 100.8 ps
+     - 79.2 ps
+
+The port budgets count from this mean arrival. The chip must therefore clock
+the registers that drive the block's inputs and capture its outputs at the
+block's insertion delay, at each corner. Any offset between those registers
+and the block's mean comes straight out of the budget, out of setup in one
+direction and out of hold in the other. The block holds its own port
+registers within 17.7 ps of its mean at every corner, and the skew over all
+its registers is 29.9 ps.
 
 Port timing
 -----------
-
-Budgets count from the mean clock arrival at the block's registers, which the
-Liberty views already include.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget inside the block
+     - clock
      - left to the chip
-   * - ``event_`` inputs
-     - 741 ps after arrival (period less the 500 ps input delay)
-     - 500 ps
-   * - ``verdict_`` and ``event_ready`` outputs
-     - 681 ps (period less the 560 ps output delay)
-     - 560 ps
+     - left to the block
+   * - ``event_valid``, ``event_data``
+     - ``clk``
+     - 500 ps after the mean arrival
+     - 741 ps
+   * - ``event_ready``, ``verdict_valid``, ``verdict_data``
+     - ``clk``
+     - 560 ps before the next mean arrival
+     - 681 ps
    * - ``reg_`` ports
+     - ``reg_clk``
+     - 5 ns each way
      - 5 ns
-     - 5 ns
-   * - ``scan_`` ports and ``test_mode``
-     - 60% of the period
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk``, or ``reg_clk`` for chain 15
      - 40% of the period
+     - 60% of the period
 
 The block assumes inputs driven by ``BUFx4_ASAP7_75t_R`` and outputs loaded
-by 10 fF. The ``event_`` and ``verdict_`` pins are on M4 in the middle 120 um of
-the west edge, the ``reg_`` pins on M5 in the west part of the north edge and
-the scan pins on the west part of the south edge.
+by 10 fF. Every port is registered inside the block, so no port path passes
+through an SRAM.
 
-Resets and test
----------------
+Hold
+~~~~
 
-``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and synchronized
-inside. ``test_mode`` must be held low in operation. In test it bypasses the
-reset synchronizers so that the tester controls the resets directly.
-``scan_en`` must be low in operation. The sixteen scan chains are listed in
-the scan report of the layout run.
+The flow repairs hold to a margin of 5 ps at the slow and fast corners. The
+whole sign-off run read a worst hold slack of +8.9 ps at SS, +6.9 ps at FF and
++4.4 ps at TT. TT is not repaired by the flow in R12, and its worst path lies
+below the margin. A flat parent session can read hold inside the block a few
+ps lower than the block alone, because the driver, the load and the register
+nearest the mean arrival change there. The margin is meant for that, and at
+TT the block keeps 4.4 ps.
+
+Timing models
+-------------
+
+Each model is written in a session of its own, with one corner loaded,
+because with both loaded the fast model would take the slow clock-to-output.
+The models come from a copy of the constraints without ``set_driving_cell``.
+The timing-model writer counts a driving cell on the clock port into every arc,
+about 25 ps on this kit. The clock-to-output arcs would then hold the driver
+once, and the parent adds its own clock buffer in front of the pin once more,
+so the outputs would arrive about 25 ps late and hold at the parent's
+capturing registers would read that much better than in flat timing.
+
+The models' clock-to-output arcs carry no derate, while their setup and hold
+arcs at the inputs already hold the block's own derates. The parent must
+therefore derate the model's cell delays as it derates its own cells (11%
+late and 5% early at SS, 5% either way at FF) and must apply no cell-check
+derate to it. Timed without that derate at SS, the model read the latest
+outputs 36 to 63 ps early and the earliest ones 17 to 29 ps late, so both
+setup and hold at the parent came out optimistic.
+
+We timed each model in a parent that holds the block alone, with every port
+wired to a parent port, driven and loaded as above, clocked at the block's
+periods and derated as above. The routed block was timed from the hand-off
+netlist, SPEF and constraints against the same port delays. Both count the
+budgets from the block's mean clock arrival as the block session measured it
+(``clk`` 248.6 ps at SS and 144.9 ps at FF, ``reg_clk`` 135.3 ps and 78.3 ps).
+The run was ``make views-liberty`` on R12's views. The table gives the worst slack and the latest clock-to-output of
+each group, in ps, for the routed block and for the parent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - corner
+     - setup, block
+     - setup, parent
+     - hold, block
+     - hold, parent
+     - output, block
+     - output, parent
+   * - event inputs
+     - SS
+     - 466.7
+     - 467.4
+     - 76.9
+     - 77.2
+     -
+     -
+   * - register inputs
+     - SS
+     - 4664.5
+     - 4664.8
+     - 43.6
+     - 43.6
+     -
+     -
+   * - scan inputs
+     - SS
+     - 436.7
+     - 437.5
+     - 34.7
+     - 35.2
+     -
+     -
+   * - event and verdict outputs
+     - SS
+     - 375.9
+     - 374.1
+     - 63.1
+     - 63.8
+     - 516.9
+     - 518.7
+   * - register outputs
+     - SS
+     - 4571.8
+     - 4570.3
+     - 186.3
+     - 186.8
+     - 526.6
+     - 528.0
+   * - scan outputs
+     - SS
+     - 290.1
+     - 287.6
+     - 157.7
+     - 158.4
+     - 666.3
+     - 668.8
+   * - event inputs
+     - FF
+     - 583.0
+     - 583.5
+     - 31.0
+     - 30.9
+     -
+     -
+   * - register inputs
+     - FF
+     - 4811.6
+     - 4811.8
+     - 18.4
+     - 18.5
+     -
+     -
+   * - scan inputs
+     - FF
+     - 555.6
+     - 556.0
+     - 18.8
+     - 18.8
+     -
+     -
+   * - event and verdict outputs
+     - FF
+     - 516.3
+     - 515.7
+     - 35.1
+     - 35.5
+     - 272.9
+     - 273.4
+   * - register outputs
+     - FF
+     - 4789.0
+     - 4788.8
+     - 91.3
+     - 91.5
+     - 252.3
+     - 252.5
+   * - scan outputs
+     - FF
+     - 511.6
+     - 511.3
+     - 82.6
+     - 83.0
+     - 341.0
+     - 341.4
+
+Port by port, the model reads setup at most 0.8 ps and hold at most 0.7 ps
+better than the routed block, and the latest outputs at most 4.3 ps later.
+The check fails when a model reads more than 2 ps better, when a budgeted
+port has no arc, or when a budget is missed at the parent. The resets,
+``scan_en`` and ``test_mode`` are left out, since the resets are bounded
+rather than budgeted and the test inputs are held by case analysis in the
+functional mode.
+
+Constraints
+-----------
+
+``exposure_bank.sdc`` is the block's own constraints file, the one that
+sign-off reads. Two Tcl variables select what it sets, and must be set before
+it is sourced:
+
+* ``sdc_mode`` is ``func`` or ``shift``.
+* ``sdc_role`` is ``slow``, ``typical`` or ``fast``, the corner's role for
+  the derates.
+
+The environment variables ``SIGNOFF_MODE`` and ``SIGNOFF_ROLE`` (or
+``SIGNOFF_CORNER`` as ``SS``, ``TT`` or ``FF``) do the same and win over the
+Tcl variables. On the routed block, ``::clock_tree_built`` must be set to 1
+as well, so that the clocks are propagated and the port budgets count from the
+register nearest the mean clock arrival. Without it the budgets count from the
+ideal clock edge. The file sources the SDC helper of the sign-off command
+(``at_mean_arrival``), which must be installed where the file is read.
+
+The file carries the grade's rules in both modes:
+
+* cell delays 11% late and 5% early at the slow and typical roles, 5% either
+  way at the fast role, and the SRAMs 16% late (10% at the fast role) and 10%
+  early, with nets 5% either way
+* setup uncertainty 37 ps and hold uncertainty 8 ps
+* 100 ps transition on data and 60 ps on clock paths
+* the port budgets of the table above in ``func``, and 40% of the 10 ns period
+  on every port but the clocks in ``shift``
+* each direction between ``clk`` and ``reg_clk`` bounded by one functional
+  core period (1,241.2 ps) regardless of clock latency, with no hold check
+* in ``func``, each reset bounded by the same period from its port, with no
+  hold check
+
+Each exception has its reason in a comment beside it. We hand off this file
+rather than the constraints that the timer writes back after each model
+session. Those hold the functional mode alone, lose every reason and carry no
+driver, since the models are written without one.
+
+In a flat parent session the block's derates, case analysis and exceptions
+still apply to its instance, while its port budgets give way to the parent's
+own paths.
 
 Power
 -----
 
-* Supplies are VDD and VSS at 0.63 V (SS) to the kit's nominal.
-* The block's grid ends in M8 and M9 straps, which the chip's grid must feed.
-  M8 and M9 also cross the monitor keep-out.
-* The static drop inside the block is held to 2% of the supply with feed
-  points on the M9 straps. The chip's own drop adds to this, so its budget
-  must leave the block its 2%.
-* The macros' power is estimated at 15.8 mW and the logic at 40 mW at SS.
+The supplies are ``VDD`` and ``VSS`` at 0.63 V at SS. The block's grid ends in
+M8 and M9 straps 1.6 um wide, which are its supply pins.
 
-Keep-out
---------
+.. list-table::
+   :header-rows: 1
 
-The south-east 30 x 30 um of the block is kept free of cells and of routing
-on M1 to M7 for the chip's thermal and aging monitor. The monitor's own wiring
-must come from the south or east edge on M1 to M7, or from above on M8 and
-M9 between the power straps.
+   * - layer
+     - direction
+     - ``VDD`` straps
+     - ``VSS`` straps
+   * - M9
+     - north to south, full height
+     - 12, at x = 10.36 + 21.6 k um
+     - 12, at x = 6.76 + 21.6 k um
+   * - M8
+     - east to west, pins at the west and east edges
+     - 10, at y = 10.36 + 21.6 k um
+     - 10, at y = 6.76 + 21.6 k um
+
+Each position is the strap's west or south edge, with k counting from 0. M8 and M9
+cross the monitor keep-out.
+
+The static IR drop was run with source points on every M9 strap, at the
+strap's centre line and at y = 27.54, 82.62, 137.70 and 192.78 um, 48 points
+for each rail. The block's own drop was 1.41% (8.9 mV) of the 2% per rail
+(12.6 mV at 0.63 V). The chip's grid, from its bumps down to these points,
+may therefore add at most 0.59% (3.7 mV). The drop rests on estimated macro
+power (1.2 mW for each 256x128, 2.0 mW for each 256x256 and 1.5 mW for each
+2048x39), so it is an estimate. Sign-off's power figure for the whole block
+is 43.1 mW at SS.
+
+Monitor keep-out
+----------------
+
+The south-east corner from x = 233.52 to 263.52 um and y = 0 to 30 um belongs
+to the chip's thermal and aging monitor. The block has no cells there and no
+wires on M1 to M7, its abstract obstructs M1 to M7 there, and none of its pins
+lies within it. The chip must place nothing there and route nothing on M1 to
+M7 across it. The monitor's own wiring comes from the south or east edge on M1
+to M7, or from above on M8 and M9 between the straps.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each asserts at
+once and is released through a two-flop synchronizer in its own domain. The
+two can be released in either order.
+
+* While ``rst_n`` is low, and for the first two rising edges of ``clk`` after
+  it rises, no event is taken and no verdict is given.
+* The core reset then starts the initialization sweep, which writes zero rows
+  into all ten macros and takes 2,048 cycles (2.54 us at 805.66 MHz) with
+  ``event_ready`` low. An event offered before ``event_ready`` rises is
+  answered with reason 17 and touches no table.
+* A register request made while either domain is in reset, or during the
+  sweep, is acknowledged once both domains are out of reset and the sweep is
+  done.
+* ``reg_rst_n`` alone abandons a register request in flight and leaves the
+  events alone.
+
+The assertion of each reset must reach its whole domain within one core
+period of the port, which the constraints bound regardless of clock latency.
+The models turn that bound into a setup arc on each reset.
+
+Scan and test
+-------------
+
+``scan_en`` and ``test_mode`` must be held low in operation. In ``shift``
+mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high.
+``test_mode`` also bypasses the reset synchronizers, so that the tester drives
+the resets directly. The clock gates take ``scan_en`` as their test enable.
+
+.. list-table:: Scan chains (R12, stitched after global placement)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 14
+     - ``clk``
+     - 490 or 491
+   * - 15
+     - ``reg_clk``
+     - 118
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The reset synchronizers
+are the only flops outside the chains.
+
+Estimates
+---------
+
+The SRAMs have typical Liberty views only. The constraints derate them 16%
+late and 10% early at SS and 10% either way at FF in place of corner views.
+Every path into or out of an SRAM, the power and the IR drop therefore rest
+on typical-only views and estimated macro power, and are estimates. The port
+arcs of the models do not pass through an SRAM. DRC and LVS take the SRAMs as
+black boxes, since the kit has no layout for them.

@@ -11,13 +11,11 @@ extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
 write_spef $views/${top}_$corner.spef
 read_spef $views/${top}_$corner.spef
 
-# TIMING MODEL AND CONSTRAINTS
+# TIMING MODEL
 # One corner a session, because with several loaded the fast model would take the slow clock-to-output.
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
-write_sdc $views/${top}_$corner.sdc
 
-# ABSTRACT AND NETLIST
+# ABSTRACT
 if {$corner eq "slow"} {
     write_abstract_lef $views/$top.lef
-    write_verilog $views/$top.v
 }
