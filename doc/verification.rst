@@ -232,5 +232,12 @@ Own checks
 * ``make grade-rules`` holds the constraints as the sign-off read them to the
   grade's derates and clock transition limit.
 
+* ``make views-check`` reads the hand-off views back: the abstract against
+  the routed layout, each timing model in a parent against the routed block
+  and the port budgets, the netlist and GDS against what the sign-off run
+  read, and the handed-off constraints against the grade rules. The
+  integration notes give what each compares.
+
 Each of these is seen to fail on a bad input (``make scan-shift-fails``,
-``make four-state-fails``, ``make grade-rules-fails``).
+``make four-state-fails``, ``make grade-rules-fails``,
+``make views-check-fails``).

@@ -161,6 +161,16 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 0
      - 48,088
      - 6,738 um2
+   * - R15
+     - release run: R14 rebuilt from a clean clone by ``make signoff``
+     - ECO
+     - +47.0 ps
+     - 0
+     - +9.0 ps
+     - 165 on 171 edges
+     - 0
+     - 48,088
+     - 6,738 um2
 
 R1's ECO timed its routed design without wires, because the extraction never reached the timer.
 R1's cell area was not printed by the flow of that time, and its log was not kept, so it cannot be given.
@@ -188,11 +198,12 @@ Each run that decided something has a record in this folder:
 - Sign-off checks on the routed design (R7, R8, R10, R11)
 - The whole sign-off run (R11, R12)
 - Hold at every corner (R12, R13)
+- The release run (R15)
 
 Cells by stage
 --------------
 
-R11, from ``make eco``:
+R15, from the release run:
 
 .. list-table::
    :header-rows: 1
@@ -204,57 +215,53 @@ R11, from ``make eco``:
      - Hold buffers
      - SLVT
    * - floorplan (synthesized netlist)
-     - 36,233
+     - 36,438
      - 0
      - 0
      - 0
-     - 5.7%
+     - 6.0%
    * - global placement
-     - 47,102
-     - 10,883
+     - 46,562
+     - 10,138
      - 0
      - 0
-     - 9.1%
+     - 8.7%
    * - placement
-     - 47,102
-     - 10,883
+     - 46,562
+     - 10,138
      - 0
      - 0
-     - 8.3%
+     - 7.1%
    * - clock tree
-     - 48,241
-     - 12,022
-     - 580
-     - 441
-     - 8.2%
+     - 47,901
+     - 11,477
+     - 526
+     - 723
+     - 7.0%
    * - route
-     - 48,517
-     - 12,298
-     - 580
-     - 458
-     - 8.4%
+     - 48,081
+     - 11,657
+     - 526
+     - 750
+     - 7.1%
    * - ECO
-     - 48,544
-     - 12,325
-     - 580
-     - 458
-     - 8.5%
+     - 48,088
+     - 11,664
+     - 526
+     - 750
+     - 7.1%
 
 Most buffers come from the slew repair after global placement, which buffered 7,553 nets against the
-100 ps limit at SS. The port buffers are 265 of those at global placement. A trial synthesis without the ``xp33``, ``xp25`` and ``xp2`` drives (on the
+100 ps limit at SS on R11. The port buffers were 265 of those at global placement. A trial synthesis without the ``xp33``, ``xp25`` and ``xp2`` drives (on the
 ``NUM_RULES`` 12 RTL) cut those buffers from 10,016 to 8,655 but added 2,100 cells in synthesis, so
 the flow keeps the full cell set.
 
-The layout picture ``layout.png`` is drawn by ``make layout-picture`` from R11's final DEF, with layers
+The layout picture ``layout.png`` is drawn by ``make layout-picture`` from R15's final DEF, with layers
 M3 to M7 shown.
 
 Hand-off views
 --------------
 
-``make views`` wrote R11's views to ``build/views``: the GDS, a LEF abstract of 263.52 x 220.32 um
-with 270 pins, the final netlist, and a Liberty model, a SPEF file and the written constraints for
-each of the slow and fast corners, one session a corner. The two SPEF files come from the same
-extraction, since the kit has one set of rules. The models come from constraints without the input
-driver. No check reads the views back yet: they were not timed at a parent level, and the Liberty
-models were compared with the block's own timing only by their clock-to-output at ``verdict_valid``
-(548 to 751 ps slow, 302 to 389 ps fast, over the load table).
+``make views`` writes the views to ``build/views`` with a manifest of their checksums and commit, and
+``make views-check`` reads them back. The views of the release run R15 and their checks are in the record of
+the release run.
