@@ -2,10 +2,12 @@ Integration notes
 =================
 
 ``exposure_bank`` is a flat ASAP7 block of 263.52 x 220.32 um with its ten
-SRAM macros inside and 48,517 placed cells. These notes give what the chip
+SRAM macros inside and 48,088 placed cells. These notes give what the chip
 team needs to place it, feed it and time it. The port behaviour is in the
-interface note. Figures come from run R12, the layout on which the whole
-sign-off run passed, unless another run is named.
+Exposure bank interface. Figures come from the release run R15 unless another
+run is named. R15 rebuilt commit ff97ae7 from a clean clone with
+``make signoff`` and passed the whole sign-off run with the release bars,
+every own check and every view check. Its layout is that of R14.
 
 Hand-off views
 --------------
@@ -29,17 +31,22 @@ Hand-off views
      - timing models at SS (0.63 V, 100 C) and FF
    * - ``exposure_bank_slow.spef``, ``exposure_bank_fast.spef``
      - parasitics of the routed block
+   * - ``manifest.txt``
+     - the commit and the SHA-256 of each view
 
-The two SPEF files come from one extraction, because the kit has a single set
-of RC rules. The netlist is the file that the gate-level simulation of the
-sign-off run read, byte for byte. The GDS is the file that its DRC and LVS
-read. The kit has no layout for the SRAMs, so the GDS holds
-``fakeram_256x128``, ``fakeram7_256x256`` and ``fakeram7_2048x39`` as empty
-cells, and the chip's merge must fill them.
+Each model session extracts the routed block again with the kit's single set
+of RC rules, so the two SPEF files carry the same parasitics. In R15 they
+differ in one resistance, by 0.0001 ohm. The view checks of R15 found the
+netlist byte for byte the file that sign-off's gate-level simulation read, and
+the GDS the file that its DRC and LVS read. That DRC ran on 125 of the die's
+621 windows, and the LVS traced metal and vias to the cells' pins without
+extracting devices, because the kit has no LVS deck. The kit has no layout for
+the SRAMs either, so the GDS holds ``fakeram_256x128``, ``fakeram7_256x256``
+and ``fakeram7_2048x39`` as empty cells, and the chip's merge must fill them.
 
 ``make views-check`` reads every view back after the whole sign-off run, and
 ``make views-check-fails`` shows that each of those checks refuses a broken
-copy.
+copy. Both passed in R15.
 
 Outline and pins
 ----------------
@@ -47,7 +54,8 @@ Outline and pins
 The outline is 263.52 x 220.32 um (58,058.7 um2) with its origin at the lower
 left corner. Every signal pin is a single rectangle on the die edge. The pins
 on M4 and M5 are 0.024 x 0.084 um and ``clk`` is 0.32 x 0.16 um. The span
-gives where a bus lies along its edge, in um from the south-west corner.
+gives where a bus lies along its edge, in um from the south-west corner, as
+the abstract of R15 has it.
 
 .. list-table::
    :header-rows: 1
@@ -69,19 +77,19 @@ gives where a bus lies along its edge, in um from the south-west corner.
      - 1
      - M4
      - west
-     - 95.71 to 95.74
+     - 96.10 to 96.12
    * - ``event_valid``
      - in
      - 1
      - M4
      - west
-     - 95.81 to 95.83
+     - 96.19 to 96.22
    * - ``event_data``
      - in
      - 128
      - M4
      - west
-     - 95.90 to 108.12
+     - 95.62 to 108.12
    * - ``event_ready``
      - out
      - 1
@@ -93,31 +101,31 @@ gives where a bus lies along its edge, in um from the south-west corner.
      - 1
      - M4
      - west
-     - 124.42 to 124.44
+     - 141.89 to 141.91
    * - ``verdict_data``
      - out
      - 16
      - M4
      - west
-     - 114.24 to 130.87
+     - 114.72 to 151.90
    * - ``reg_clk``
      - in
      - 1
      - M5
      - north
-     - 64.42 to 64.44
+     - 63.36 to 63.38
    * - ``reg_rst_n``
      - in
      - 1
      - M5
      - north
-     - 63.36 to 63.38
+     - 63.46 to 63.48
    * - ``reg_req``
      - in
      - 1
      - M5
      - north
-     - 63.46 to 63.48
+     - 63.55 to 63.58
    * - ``reg_write``
      - in
      - 1
@@ -129,7 +137,7 @@ gives where a bus lies along its edge, in um from the south-west corner.
      - 16
      - M5
      - north
-     - 62.40 to 67.70
+     - 62.30 to 67.70
    * - ``reg_wdata``
      - in
      - 32
@@ -141,13 +149,13 @@ gives where a bus lies along its edge, in um from the south-west corner.
      - 1
      - M5
      - north
-     - 65.38 to 65.40
+     - 65.28 to 65.30
    * - ``reg_rdata``
      - out
      - 32
      - M5
      - north
-     - 63.55 to 66.94
+     - 63.65 to 66.74
    * - ``scan_in``
      - in
      - 16
@@ -171,7 +179,7 @@ gives where a bus lies along its edge, in um from the south-west corner.
      - 1
      - M5
      - south
-     - 65.86 to 65.88
+     - 65.09 to 65.11
    * - ``VDD``, ``VSS``
      - inout
      - 1
@@ -180,21 +188,22 @@ gives where a bus lies along its edge, in um from the south-west corner.
      - see Power
 
 The abstract obstructs each macro on M1 to M4 and the monitor keep-out on M1
-to M7. Elsewhere it gives the block's own wires and cells shape by shape
-rather than as one blockage, so a router may pass over the block on free
-tracks unless the chip adds a blockage of its own.
+to M7. Elsewhere it covers M1 in a few large rectangles over the rows and
+gives the block's wires on M2 to M7 shape by shape rather than as one
+blockage, so a router may pass over the block on free tracks of M2 to M7
+unless the chip adds a blockage of its own.
 
 Clocks
 ------
 
 ``clk`` runs at 805.66 MHz (1.2412 ns) and ``reg_clk`` at 100 MHz. They are
 asynchronous, and the block synchronizes every crossing itself. In ``shift``
-mode both run at 10 ns. The root buffer of the block's tree sits beside the
-``clk`` pin, so the chip's clock net should end at the pin on M6 or M7.
+mode both run at 10 ns. The root buffer of the block's tree is placed beside
+the ``clk`` pin, so the chip's clock net should end at the pin on M6 or M7.
 
 The insertion delay below is the mean clock arrival at the block's registers,
-from the clock pin driven by ``BUFx4_ASAP7_75t_R``, as the whole sign-off run
-measured it.
+from the clock pin driven by ``BUFx4_ASAP7_75t_R``, as sign-off measured it
+in R15.
 
 .. list-table::
    :header-rows: 1
@@ -204,21 +213,21 @@ measured it.
      - TT
      - FF
    * - ``clk``
-     - 248.4 ps
-     - 184.6 ps
-     - 145.5 ps
+     - 281.8 ps
+     - 212.4 ps
+     - 169.4 ps
    * - ``reg_clk``
-     - 135.8 ps
-     - 100.8 ps
-     - 79.2 ps
+     - 133.8 ps
+     - 99.5 ps
+     - 78.3 ps
 
 The port budgets count from this mean arrival. The chip must therefore clock
 the registers that drive the block's inputs and capture its outputs at the
 block's insertion delay, at each corner. Any offset between those registers
 and the block's mean comes straight out of the budget, out of setup in one
 direction and out of hold in the other. The block holds its own port
-registers within 17.7 ps of its mean at every corner, and the skew over all
-its registers is 29.9 ps.
+registers within 13.8 ps of its mean at every corner (``clk`` at SS is the
+worst), and the skew over all its registers is 28.8 ps at SS.
 
 Port timing
 -----------
@@ -254,13 +263,33 @@ through an SRAM.
 Hold
 ~~~~
 
-The flow repairs hold to a margin of 5 ps at the slow and fast corners. The
-whole sign-off run read a worst hold slack of +8.9 ps at SS, +6.9 ps at FF and
-+4.4 ps at TT. TT is not repaired by the flow in R12, and its worst path lies
-below the margin. A flat parent session can read hold inside the block a few
-ps lower than the block alone, because the driver, the load and the register
-nearest the mean arrival change there. The margin is meant for that, and at
-TT the block keeps 4.4 ps.
+The flow times and repairs hold at the slow, typical and fast corners, to a
+margin of 15 ps on placement estimates at the clock tree stage and of 6 ps at
+the route and ECO stages. Those two stages keep 1 ps more than a plain 5 ps,
+because sign-off picks the port budgets' reference register at each corner
+alone while the flow picks one for all three, and on R12 that moved port hold
+slacks by up to 1 ps.
+
+.. list-table:: Worst hold slack (R15)
+   :header-rows: 1
+
+   * - corner
+     - flow, after the ECO
+     - sign-off
+   * - SS
+     - +16.7 ps
+     - +18.6 ps
+   * - TT
+     - +10.5 ps
+     - +10.1 ps
+   * - FF
+     - +9.0 ps
+     - +9.0 ps
+
+The worst paths at TT and FF run from ``scan_in`` into scan flops. A flat
+parent session can read hold inside the block a few ps lower than the block
+alone, because the driver, the load and the register nearest the mean arrival
+change there. The block keeps at least 9.0 ps at every corner for that.
 
 Timing models
 -------------
@@ -268,28 +297,29 @@ Timing models
 Each model is written in a session of its own, with one corner loaded,
 because with both loaded the fast model would take the slow clock-to-output.
 The models come from a copy of the constraints without ``set_driving_cell``.
-The timing-model writer counts a driving cell on the clock port into every arc,
-about 25 ps on this kit. The clock-to-output arcs would then hold the driver
-once, and the parent adds its own clock buffer in front of the pin once more,
-so the outputs would arrive about 25 ps late and hold at the parent's
-capturing registers would read that much better than in flat timing.
+The timing-model writer counts a driving cell on the clock port into every
+arc (about 25 ps on R12's views), and the parent adds its own clock buffer in
+front of the pin once more. The outputs would then arrive that much late, and
+hold at the parent's capturing registers would read that much better than in
+flat timing.
 
 The models' clock-to-output arcs carry no derate, while their setup and hold
 arcs at the inputs already hold the block's own derates. The parent must
 therefore derate the model's cell delays as it derates its own cells (11%
 late and 5% early at SS, 5% either way at FF) and must apply no cell-check
-derate to it. Timed without that derate at SS, the model read the latest
-outputs 36 to 63 ps early and the earliest ones 17 to 29 ps late, so both
-setup and hold at the parent came out optimistic.
+derate to it. Timed without that derate at SS, R12's slow model read the
+latest outputs 36 to 63 ps early and the earliest ones 17 to 29 ps late, so
+both setup and hold at the parent came out optimistic.
 
 We timed each model in a parent that holds the block alone, with every port
 wired to a parent port, driven and loaded as above, clocked at the block's
 periods and derated as above. The routed block was timed from the hand-off
 netlist, SPEF and constraints against the same port delays. Both count the
 budgets from the block's mean clock arrival as the block session measured it
-(``clk`` 248.6 ps at SS and 144.9 ps at FF, ``reg_clk`` 135.3 ps and 78.3 ps).
-The run was ``make views-liberty`` on R12's views. The table gives the worst slack and the latest clock-to-output of
-each group, in ps, for the routed block and for the parent.
+(``clk`` 280.9 ps at SS and 168.0 ps at FF, ``reg_clk`` 131.1 ps and 75.8 ps).
+The table comes from the view check of R15 and gives the worst slack and the
+latest clock-to-output of each group, in ps, for the routed block and for the
+parent.
 
 .. list-table::
    :header-rows: 1
@@ -304,105 +334,106 @@ each group, in ps, for the routed block and for the parent.
      - output, parent
    * - event inputs
      - SS
-     - 466.7
-     - 467.4
-     - 76.9
-     - 77.2
+     - 450.2
+     - 450.7
+     - 78.3
+     - 78.3
      -
      -
    * - register inputs
      - SS
-     - 4664.5
-     - 4664.8
-     - 43.6
-     - 43.6
+     - 4669.7
+     - 4670.2
+     - 43.0
+     - 43.0
      -
      -
    * - scan inputs
      - SS
-     - 436.7
-     - 437.5
-     - 34.7
-     - 35.2
+     - 391.1
+     - 391.6
+     - 53.6
+     - 53.9
      -
      -
    * - event and verdict outputs
      - SS
-     - 375.9
-     - 374.1
-     - 63.1
-     - 63.8
-     - 516.9
-     - 518.7
+     - 363.4
+     - 361.1
+     - 80.8
+     - 81.2
+     - 561.7
+     - 564.1
    * - register outputs
      - SS
-     - 4571.8
-     - 4570.3
-     - 186.3
-     - 186.8
-     - 526.6
-     - 528.0
+     - 4577.3
+     - 4575.6
+     - 198.2
+     - 198.7
+     - 516.9
+     - 518.5
    * - scan outputs
      - SS
-     - 290.1
-     - 287.6
-     - 157.7
-     - 158.4
-     - 666.3
-     - 668.8
+     - 226.8
+     - 223.9
+     - 174.0
+     - 174.2
+     - 761.8
+     - 764.7
    * - event inputs
      - FF
-     - 583.0
-     - 583.5
-     - 31.0
-     - 30.9
+     - 572.3
+     - 572.5
+     - 31.4
+     - 31.6
      -
      -
    * - register inputs
      - FF
-     - 4811.6
-     - 4811.8
-     - 18.4
-     - 18.5
+     - 4816.3
+     - 4816.6
+     - 19.3
+     - 19.4
      -
      -
    * - scan inputs
      - FF
-     - 555.6
-     - 556.0
-     - 18.8
-     - 18.8
+     - 560.2
+     - 560.4
+     - 21.7
+     - 21.9
      -
      -
    * - event and verdict outputs
      - FF
-     - 516.3
-     - 515.7
-     - 35.1
-     - 35.5
-     - 272.9
-     - 273.4
+     - 519.5
+     - 519.3
+     - 44.1
+     - 44.3
+     - 292.7
+     - 292.9
    * - register outputs
      - FF
-     - 4789.0
-     - 4788.8
-     - 91.3
-     - 91.5
-     - 252.3
-     - 252.5
+     - 4789.9
+     - 4789.7
+     - 92.8
+     - 93.0
+     - 248.9
+     - 249.2
    * - scan outputs
      - FF
-     - 511.6
-     - 511.3
-     - 82.6
-     - 83.0
-     - 341.0
-     - 341.4
+     - 489.8
+     - 489.7
+     - 88.1
+     - 88.3
+     - 385.9
+     - 386.0
 
-Port by port, the model reads setup at most 0.8 ps and hold at most 0.7 ps
-better than the routed block, and the latest outputs at most 4.3 ps later.
-The check fails when a model reads more than 2 ps better, when a budgeted
-port has no arc, or when a budget is missed at the parent. The resets,
+Port by port, the model reads setup and hold at most 0.6 ps better than the
+routed block. Its latest outputs are never earlier and at most 4.5 ps later
+(``scan_out[10]`` at SS), which takes as much off setup at the parent. The
+check fails when a model reads more than 2 ps better, when a budgeted port
+has no arc, or when a budget is missed at the parent. The resets,
 ``scan_en`` and ``test_mode`` are left out, since the resets are bounded
 rather than budgeted and the test inputs are held by case analysis in the
 functional mode.
@@ -471,27 +502,33 @@ M8 and M9 straps 1.6 um wide, which are its supply pins.
      - 10, at y = 10.36 + 21.6 k um
      - 10, at y = 6.76 + 21.6 k um
 
-Each position is the strap's west or south edge, with k counting from 0. M8 and M9
-cross the monitor keep-out.
+Each position is the strap's west or south edge, with k counting from 0. M8
+and M9 cross the monitor keep-out.
 
-The static IR drop was run with source points on every M9 strap, at the
-strap's centre line and at y = 27.54, 82.62, 137.70 and 192.78 um, 48 points
-for each rail. The block's own drop was 1.41% (8.9 mV) of the 2% per rail
-(12.6 mV at 0.63 V). The chip's grid, from its bumps down to these points,
-may therefore add at most 0.59% (3.7 mV). The drop rests on estimated macro
-power (1.2 mW for each 256x128, 2.0 mW for each 256x256 and 1.5 mW for each
-2048x39), so it is an estimate. Sign-off's power figure for the whole block
-is 43.1 mW at SS.
+In R15 the static IR drop was run with source points on every M9 strap, at
+the strap's centre line and at y = 27.54, 82.62, 137.70 and 192.78 um, 48
+points for each rail. The block's own drop was 1.37% (8.64 mV) on ``VDD`` and
+1.36% (8.59 mV) on ``VSS``, of the 2% per rail (12.6 mV at 0.63 V). The
+chip's grid, from its bumps down to these points, may therefore add at most
+0.63% (4.0 mV).
+
+Sign-off's power for the whole block is 42.96 mW at SS on the testbench's
+sustained workload, and the ten SRAMs take 39.0 mW of it. Sign-off adds the
+estimated macro power (1.2 mW for each 256x128, 2.0 mW for each 256x256 and
+1.5 mW for each 2048x39) to what the SRAMs' Liberty views give, about 2.3 mW
+for each macro, so every macro counts 3.5 to 4.3 mW in both the power and the
+IR drop. We have not checked whether the two sources overlap. Both figures
+are estimates.
 
 Monitor keep-out
 ----------------
 
 The south-east corner from x = 233.52 to 263.52 um and y = 0 to 30 um belongs
-to the chip's thermal and aging monitor. The block has no cells there and no
-wires on M1 to M7, its abstract obstructs M1 to M7 there, and none of its pins
-lies within it. The chip must place nothing there and route nothing on M1 to
-M7 across it. The monitor's own wiring comes from the south or east edge on M1
-to M7, or from above on M8 and M9 between the straps.
+to the chip's thermal and aging monitor. In R15 the block has no cells there
+and no wires on M1 to M7, its abstract obstructs M1 to M7 there, and none of
+its pins lies within it. The chip must place nothing there and route nothing
+on M1 to M7 across it. The monitor's own wiring comes from the south or east
+edge on M1 to M7, or from above on M8 and M9 between the straps.
 
 Resets
 ------
@@ -524,7 +561,7 @@ mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high.
 ``test_mode`` also bypasses the reset synchronizers, so that the tester drives
 the resets directly. The clock gates take ``scan_en`` as their test enable.
 
-.. list-table:: Scan chains (R12, stitched after global placement)
+.. list-table:: Scan chains (R15, stitched after global placement)
    :header-rows: 1
 
    * - chains
@@ -538,14 +575,15 @@ the resets directly. The clock gates take ``scan_en`` as their test enable.
      - 118
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The reset synchronizers
-are the only flops outside the chains.
+are the only flops outside the chains. In R15, chains 2, 3, 4, 7, 9, 12 and 14
+shift out the complement of what was shifted in, since an odd number of
+inversions lies along them. The stitch can change this with any new layout,
+so test patterns must come from the handed-off netlist.
 
 Estimates
 ---------
 
-The SRAMs have typical Liberty views only. The constraints derate them 16%
-late and 10% early at SS and 10% either way at FF in place of corner views.
-Every path into or out of an SRAM, the power and the IR drop therefore rest
-on typical-only views and estimated macro power, and are estimates. The port
-arcs of the models do not pass through an SRAM. DRC and LVS take the SRAMs as
-black boxes, since the kit has no layout for them.
+The SRAMs have typical Liberty views only, which the constraints derate in
+place of corner views. Every path into or out of an SRAM, the power and the IR
+drop therefore rest on typical-only views and estimated macro power, and are
+estimates. The port arcs of the models do not pass through an SRAM.
