@@ -152,8 +152,10 @@ The failing run showed an RTL fault, described below. With the fix in
 
 The mutant newly caught is ``u_reg_reset_sync.stage1_q`` stuck at 1, by
 ``reset_reg``: it lets the port take the stray write at the second edge after
-the release. The nine runs take 2.9 s of the bench's 40 s. The gate-level
-runs with the new cases are part of the whole sign-off run of the release.
+the release. The nine runs take 2.9 s of the bench's 40 s. The whole
+sign-off run of the release run R15 (commit ff97ae7) repeated these scores and
+ran the nine runs on the synthesized and the final netlist as well (gatesim,
+18 of 18 items passed).
 
 Fault found after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,7 +32,7 @@ with 5% variation and the 6% aging derate, and hold also at TT and FF.
 | target | limit | measured |
 |---|---|---|
 | core clock | 805.66 MHz (1.2412 ns) | met, setup slack +60.2 ps at SS |
-| hold | 0 ps or more, 8 ps uncertainty; the flow keeps 5 ps | +18.6 ps (SS), +10.1 ps (TT), +9.0 ps (FF) |
+| hold | 0 ps or more, 8 ps uncertainty; the flow repairs to 6 ps | +18.6 ps (SS), +10.1 ps (TT), +9.0 ps (FF) |
 | setup uncertainty | 37 ps | 37 ps in the constraints |
 | port budgets | event in 500 ps, verdict out 560 ps, register port 5 ns | met in both modes, and at a parent from the Liberty models (`make views-liberty`) |
 | transition | 100 ps data, 60 ps clock | met; 31.5 ps at clock pins |
@@ -87,7 +87,7 @@ design, bench, coverage and mutants), the flow through global placement with
 its checks of constraints, macros and supplies, the equivalence of the placed
 netlist with the RTL, the early sign-off on the placed design, and the
 floorplan, four-state, grade-rule, scan shift, trunk-share and SLVT-share
-checks, each own check also on its bad input. It takes about eight minutes.
+checks, each own check also on its bad input. It takes about seven minutes.
 The view checks need a routed layout and a whole sign-off run, so they run in
 `make signoff` rather than in CI.
 
