@@ -230,3 +230,5 @@ clean-flow:
 include tests/checks.mk
 include tests/ci.mk
 include tests/views.mk
+include eco/eco.mk
+include eco/cases.mk

@@ -497,6 +497,11 @@ port reset changes none.
      - RW
      - 0
      - bit j kills account 32w + j (w = 0 to 15)
+   * - 0x0210
+     - ``KILL_ALL``
+     - RW
+     - 0
+     - [0] rejects every new order of every account (release 1.1)
 
 The table codes in ``INJECT`` and ``ERROR_CAPTURE`` are 0 account state, 1
 account limits, 2 position sets and 3 symbol rows. The address in
@@ -507,6 +512,21 @@ do ``RULE_SHIFT`` 3 and 4, because the band rules take no limit field. Since
 requests are served only once the tables are ready, ``STATUS`` [0] always
 reads 1 through the port. ``REASON_COUNT`` 0 counts accepted events and
 ``REASON_COUNT`` 17 counts events answered not ready.
+
+Firm-wide kill
+~~~~~~~~~~~~~~
+
+``KILL_ALL`` was introduced in release 1.1. While its bit 0 is set, every new
+order of every account is rejected with reason 20, unless reason 17, 18 or 19
+applies, and is counted in ``REASON_COUNT`` 20. The verdict comes at the normal
+latency. Acks, fills and cancels are handled as before, so open orders can
+still be cancelled and their fills are booked. ``KILL_ALL`` and the ``KILL``
+bits are independent. An order is killed while either applies to its account,
+and clearing one leaves the other in force.
+
+In release 1.0, 0x0210 was an unmapped address, which read as zero and ignored
+writes. It is now ``KILL_ALL``, so software written for release 1.0 must not
+write 0x0210.
 
 Register port handshake
 -----------------------
@@ -580,6 +600,12 @@ Where requests meet
      - events sampled after ``reg_ack`` rises use the new value, events sampled before ``reg_req`` rises use the old value, and the order of those between is free
    * - a kill and an order already in flight
      - as above: an order sampled before the kill's ``reg_ack`` may pass
+   * - an event and a write of ``KILL_ALL`` (release 1.1)
+     - as for ``KILL``: events sampled after ``reg_ack`` rises use the new value, events sampled before ``reg_req`` rises use the old value, and the order of those between is free
+   * - ``KILL_ALL`` and the ``KILL`` bit of an order's account (release 1.1)
+     - the order is killed while either is set, and a write of one leaves the other as it is
+   * - either reset and ``KILL_ALL`` (release 1.1)
+     - a core reset clears it with every other register, and a register port reset leaves it as it is
    * - an event and ``REPAIR_COMMIT`` on the same row
      - the repair is ordered with events: events sampled after ``reg_ack`` rises see the repaired row, earlier events are applied before it, and no update is lost
    * - a scrub or poison write-back and a commit to the same limit or symbol row

@@ -243,3 +243,160 @@ Own checks
 Each of these is seen to fail on a bad input (``make scan-shift-fails``,
 ``make four-state-fails``, ``make grade-rules-fails``,
 ``make views-check-fails``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds the firm-wide kill register ``KILL_ALL`` (interface note,
+Firm-wide kill) as an ECO on release 1.0. The released RTL, testbench, model
+and case generator stay as they are. Each change is a patch in ``eco/`` that
+make applies to a copy under ``build/eco/src``:
+
+* ``eco/rtl.patch`` adds the register to ``reg_map`` and ORs it into the kill
+  bit that ``table_access`` takes at the index stage
+* ``eco/model.patch`` adds the register to the model, with two self-tests, and
+  the new cases to the generator
+* ``eco/tb.patch`` makes the testbench read its cases from
+  ``build/eco/src/tests/cases``
+
+The target ``eco-cases`` in ``eco/cases.mk`` runs the patched model's
+self-test and writes the release 1.1 cases beside the patched sources. The
+committed ``tests/cases`` stay those of release 1.0.
+
+We added no run. The new cases sit in the runs that hold their release 1.0
+counterparts, and ``hazards``, ``rules``, ``ecc``, ``inject`` and ``init``
+play case files identical to those of release 1.0. The released ``regport``
+case writes all ones to 0x0210 as an unmapped address. Played in the simulator
+against the patched RTL, it fails from that write on, with 314 mismatches,
+because the write sets ``KILL_ALL``. The patched case uses 0x0211 instead.
+
+New cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - covers
+   * - ``regport``
+     - reset values, writable fields
+     - ``KILL_ALL`` reads 0 after reset. Written with all ones, 0x5A5A5A5A
+       and 0, it keeps bit 0 only.
+   * - ``regport``
+     - unmapped addresses
+     - 0x0211, beside the new register, takes the place of 0x0210.
+   * - ``regport``
+     - ``firm_kill``
+     - With ``KILL_ALL`` set, buys and sells on accounts 0, 1, 94, 161, 255,
+       256, 334, 447, 510 and 511 get reason 20, also where a way would be
+       allocated or the product is out of range. Acks, fills and cancels on
+       the same accounts pass and change state, so a later fill over the rest
+       gets 23. Malformed orders (reserved bit, zero quantity, one cycle
+       after) keep 18, and orders on an uncorrectable limit or symbol row keep
+       19. The case reads ``KILL_ALL`` back and ``REASON_COUNT`` 0, 18, 19, 20
+       and 23. Orders pass again once it is cleared, and probes read the
+       accumulators back.
+   * - ``regport``
+     - ``firm_kill_with_account_kills``
+     - With ``KILL`` bits set on accounts 94 and 511, their orders get 20
+       under ``KILL_ALL`` and after it is cleared, while account 0 trades
+       again. Clearing the bit of account 94 under ``KILL_ALL`` still rejects
+       its orders.
+   * - ``regport``
+     - ``firm_kill_races_orders``
+     - ``KILL_ALL`` is set and then cleared while orders on accounts 0, 170,
+       341 and 511 run at a gap of two. The post is placed at each of the
+       eight core cycles of the ``reg_clk`` period, so the orders reach from
+       before ``reg_req`` rises to after ``reg_ack`` rises. Each group has an
+       order over its quantity limit (rule 1 or 20), an order within it (0 or
+       20), its cancel (0, or 22 after a killed order) and an order on account
+       300, whose own ``KILL`` bit gives 20 either way.
+   * - ``reset_core``
+     - ``firm_kill_cleared``
+     - ``KILL_ALL`` is set on a loaded account, and a core reset comes in the
+       middle of its killed orders. After the sweep ``KILL_ALL`` and
+       ``REASON_COUNT`` 20 read 0, an order fails rule 1 on the zeroed limits,
+       and it is accepted once limits and prices are loaded again.
+   * - ``reset_reg``
+     - ``firm_kill_kept``
+     - Register port resets alone, in the middle of a read of ``KILL_ALL``,
+       with an abandoned write of the value it holds, and in mid-traffic leave
+       it set and the orders killed.
+   * - ``workload``
+     - ``toggle_kill_all``
+     - ``KILL_ALL`` is set and cleared twice within the 3,000 events at a gap
+       of two, posted with no pause in the traffic. While each write is in
+       flight, 60 acks, fills and cancels run, whose verdicts do not depend on
+       it, and the new orders after it see the new value.
+
+The race is checked as described under Races with the register port. In the
+function checks below, ``regport`` classed 39 racing events before the
+request, 362 between and 415 after the acknowledge, over the per-account race
+and ``firm_kill_races_orders`` together.
+
+Results
+~~~~~~~
+
+From the function checks on the working tree over commit 413895f, after
+``make eco-src`` and the ``eco-cases`` target:
+``signoff run signoff/exposure_bank_eco.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/eco_function``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.0 (above)
+     - release 1.1
+   * - lock
+     - passes
+     - passes, so the released RTL and testbench are unchanged
+   * - design
+     - passes
+     - passes
+   * - bench
+     - 9 runs pass in 2.9 s of RTL simulation, latency 7 cycles, 500.0 events
+       per thousand cycles
+     - 9 runs pass in 2.6 s of RTL simulation, latency 7 cycles, 500.0 events
+       per thousand cycles
+   * - coverage
+     - 99.7% of lines and 99.1% of branches
+     - 99.7% of lines (640 of 642) and 99.1% of branches (225 of 227)
+   * - mutants
+     - 27 of 30 caught, and 19 of 20 in control logic
+     - 27 of 30 caught, and 19 of 20 in control logic
+
+The survivors on the patched RTL are the four of release 1.0, for the reasons
+given under Survivors and gaps:
+
+* ``u_table_access.state_enable[0]`` stuck at 1 (``table_access.sv`` line 429
+  of the patched copy)
+* the reset term of ``u_table_access.position_enable`` stuck at 1 (line 443)
+* the enable of the clock gate of ``u_reg_map.g_counter[0]`` stuck at 1
+  (``reg_map.sv`` line 423)
+* ``count_q != '1`` stuck at 1 in the rule unit ``g_rule[5]``
+  (``rule_unit.sv`` line 36)
+
+None of the 30 drawn mutants lies in the logic that the patch adds. We
+therefore planted four faults in it by hand, in a scratch copy of the patched
+RTL, and played the four runs with new cases in the simulator. Each fault
+failed at least two runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+   * - ``KILL_ALL`` not ORed into the kill bit
+     - ``workload``, ``regport``, ``reset_core``, ``reset_reg``
+   * - no reset of ``KILL_ALL``
+     - ``reset_core``, ``reset_reg``
+   * - ``KILL_ALL`` reads as zero
+     - ``regport``, ``reset_reg``
+   * - ``KILL_ALL`` written at 0x0211
+     - ``workload``, ``regport``, ``reset_core``, ``reset_reg``
+
+For release 1.1 we have not run the testbench on the patched synthesized and
+routed netlists (gatesim), which need the ECO layout, nor any check beyond
+the function group.
