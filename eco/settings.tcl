@@ -1,0 +1,17 @@
+# REGISTERS OF THE PATCH
+# Bits of the index stage's payload (is_repair is the top bit of 107, killed the third from the bottom).
+set slot_killed_bit 2
+set slot_is_repair_bit 106
+
+# PLACEMENT
+# Distance in um that legalization may take a new cell from its start, and the fanout above which a net's
+# loads no longer pull on that start.
+set patch_displacement {40 20}
+set patch_pull_fanout 40
+
+# ROUTING OF THE CHANGED NETS
+# Where a new cell's pin can't be reached, held signal wires on these layers within this many database units
+# of it are routed again, for at most this many attempts.
+set pin_layers {M1 M2}
+set pin_clearance 50
+set access_attempts 12
