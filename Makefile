@@ -121,17 +121,21 @@ $(GDS): $(FLOW_DIR)/eco.odb scripts/gds_merge.py
 
 # HAND-OFF VIEWS
 # The timing models come from a copy of the constraints without the input driver, which the model would
-# otherwise count into every arc. Each corner has a session of its own. The constraints handed off are the
-# source file, and the netlist is written from the final DEF as sign-off writes the one that it simulates.
+# otherwise count into every arc. Each corner has a session of its own. The netlist is written from the final
+# DEF as sign-off writes the one that it simulates.
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := slow fast
 VIEWS_SDC := $(VIEWS_DIR)/$(TOP).views.sdc
+VIEWS_JOBS ?= 4
+
+.PHONY: standalone-sdc standalone-sdc-files
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).done) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v \
-		$(VIEWS_DIR)/$(TOP).sdc
+		standalone-sdc
+	@rm -f $(VIEWS_DIR)/$(TOP).sdc
 	@commit="$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
 	cd $(VIEWS_DIR) && { echo "commit $$commit"; \
-		sha256sum $(TOP).gds $(TOP).lef $(TOP).v $(TOP).sdc \
+		sha256sum $(TOP).gds $(TOP).lef $(TOP).v $(notdir $(STANDALONE_SDC)) \
 		$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef); } > manifest.txt
 	@cat $(VIEWS_DIR)/manifest.txt
 
@@ -153,9 +157,35 @@ $(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/eco.odb scripts/views_netlist.tcl
 	VIEWS_DEF=$(FINAL_DEF) VIEWS_NETLIST=$@ VIEWS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
 		openroad -exit -no_splash scripts/views_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -5 $(VIEWS_DIR)/netlist.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP).sdc: $(SDC)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# STANDALONE CONSTRAINTS
+# The constraints are handed off as one file for each mode and corner, with every value resolved and each port
+# budget counted from the register that the sign-off command's mean-arrival procedures pick in the routed block,
+# so that a parent can read them without the sign-off installation. The kit has a single set of RC rules, so the
+# typical corner is timed with the slow parasitics.
+SDC_MODES := func shift
+SDC_CORNERS := slow typical fast
+STANDALONE_SDC := $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+VIEW_LIBS_slow = $(KIT_SLOW_LIBS)
+VIEW_LIBS_typical = $(KIT_TYPICAL_LIBS)
+VIEW_LIBS_fast = $(KIT_FAST_LIBS)
+parasitics_corner = $(if $(filter typical,$(1)),slow,$(1))
+view_spef = $(VIEWS_DIR)/$(TOP)_$(call parasitics_corner,$(1)).spef
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+# The sessions are single-threaded and run VIEWS_JOBS at a time. The netlist and parasitics are built by then,
+# so the inner make is told to leave the layout database alone.
+standalone-sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).done) $(VIEWS_DIR)/$(TOP).v
+	@$(MAKE) --no-print-directory -j$(VIEWS_JOBS) -o $(FLOW_DIR)/eco.odb standalone-sdc-files
+
+standalone-sdc-files: $(STANDALONE_SDC)
+	@:
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(SDC) scripts/standalone_sdc.tcl $(VIEWS_DIR)/$(TOP).v $$(call view_spef,$$(call corner_of,$$*))
+	SDC_LIBS="$(VIEW_LIBS_$(call corner_of,$*))" SDC_NETLIST=$(VIEWS_DIR)/$(TOP).v SDC_TOP=$(TOP) \
+		SDC_SPEF=$(call view_spef,$(call corner_of,$*)) SDC_MODE=$(call mode_of,$*) SDC_ROLE=$(call corner_of,$*) \
+		SDC_FILE=$(SDC) SDC_OUT=$@ sta -no_splash -exit scripts/standalone_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+		|| { grep -E "ERROR|Error" $(VIEWS_DIR)/sdc_$*.log | head -5; rm -f $@; exit 1; }
 
 # OWN TARGETS ON THE ROUTED LAYOUT
 TRUNK_LAYERS := M6 M7

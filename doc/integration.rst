@@ -25,8 +25,8 @@ Hand-off views
      - abstract with pins, supply straps and obstructions
    * - ``exposure_bank.v``
      - routed netlist without taps, fill and decap cells
-   * - ``exposure_bank.sdc``
-     - the block's constraints for both modes and every corner
+   * - ``exposure_bank_func_slow.sdc`` and five more
+     - standalone constraints, one file for each mode and corner
    * - ``exposure_bank_slow.lib``, ``exposure_bank_fast.lib``
      - timing models at SS (0.63 V, 100 C) and FF
    * - ``exposure_bank_slow.spef``, ``exposure_bank_fast.spef``
@@ -441,27 +441,20 @@ functional mode.
 Constraints
 -----------
 
-``exposure_bank.sdc`` is the block's own constraints file, the one that
-sign-off reads. Two Tcl variables select what it sets, and must be set before
-it is sourced:
+The constraints are handed off as six plain SDC files, one for each mode
+(``func``, ``shift``) and corner (``slow``, ``typical``, ``fast``), named
+``exposure_bank_<mode>_<corner>.sdc``. Each file stands alone. It gives every
+value as a number, sets no variable and sources nothing, so a timer can read
+it without the sign-off installation. Times are in ps and loads in fF, the
+units of the kit's Liberty files. ``make views`` writes the files from the
+block's own constraints, and the first line of each names the script that
+wrote it.
 
-* ``sdc_mode`` is ``func`` or ``shift``.
-* ``sdc_role`` is ``slow``, ``typical`` or ``fast``, the corner's role for
-  the derates.
+Every file carries the grade's rules:
 
-The environment variables ``SIGNOFF_MODE`` and ``SIGNOFF_ROLE`` (or
-``SIGNOFF_CORNER`` as ``SS``, ``TT`` or ``FF``) do the same and win over the
-Tcl variables. On the routed block, ``::clock_tree_built`` must be set to 1
-as well, so that the clocks are propagated and the port budgets count from the
-register nearest the mean clock arrival. Without it the budgets count from the
-ideal clock edge. The file sources the SDC helper of the sign-off command
-(``at_mean_arrival``), which must be installed where the file is read.
-
-The file carries the grade's rules in both modes:
-
-* cell delays 11% late and 5% early at the slow and typical roles, 5% either
-  way at the fast role, and the SRAMs 16% late (10% at the fast role) and 10%
-  early, with nets 5% either way
+* cell delays 11% late and 5% early at the slow and typical corners, 5% either
+  way at the fast corner, and the SRAMs 16% late (10% at the fast corner) and
+  10% early, with nets 5% either way
 * setup uncertainty 37 ps and hold uncertainty 8 ps
 * 100 ps transition on data and 60 ps on clock paths
 * the port budgets of the table above in ``func``, and 40% of the 10 ns period
@@ -471,10 +464,111 @@ The file carries the grade's rules in both modes:
 * in ``func``, each reset bounded by the same period from its port, with no
   hold check
 
-Each exception has its reason in a comment beside it. We hand off this file
-rather than the constraints that the timer writes back after each model
-session. Those hold the functional mode alone, lose every reason and carry no
-driver, since the models are written without one.
+Each exception has its reason in a comment above it. The clocks are
+propagated, as the block is routed.
+
+The port budgets count from the mean clock arrival at the block's registers.
+Each file names the clock pin of the register nearest that mean as the
+reference of its port delays (``-reference_pin``). In a parent, a budget
+therefore counts from the clock arrival at that register, wherever the
+parent's clock tree puts it. The register was picked on the hand-off netlist
+and SPEF at the file's corner, and it differs between corners and modes. For
+R15's layout the files name these registers (the mean arrival in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - ``clk``
+     - ``reg_clk``
+   * - ``func``
+     - SS
+     - ``u_table_access.slot_stage[28]$_DFF_P_`` (280.9 ps)
+     - ``u_reg_port.reg_rdata_q[22]$_DFF_P_`` (131.1 ps)
+   * - ``func``
+     - TT
+     - ``u_reg_map.g_price_stage[0].stage_q[17]$_DFF_P_`` (211.2 ps)
+     - ``u_reg_port.response_q$_DFF_P_`` (96.9 ps)
+   * - ``func``
+     - FF
+     - ``u_table_access.position_write_set[7]$_DFF_P_`` (168.0 ps)
+     - ``u_reg_port.read_data_q[13]$_DFF_P_`` (75.8 ps)
+   * - ``shift``
+     - SS
+     - ``u_table_access.read_control[2]$_DFF_P_`` (278.0 ps)
+     - ``u_reg_port.request_q$_DFF_P_`` (129.0 ps)
+   * - ``shift``
+     - TT
+     - ``u_exposure_core.u_merge.verdict_data[8]$_DFF_P_`` (209.4 ps)
+     - ``u_reg_port.request_q$_DFF_P_`` (96.4 ps)
+   * - ``shift``
+     - FF
+     - ``u_exposure_core.u_merge.verdict_data[6]$_DFF_P_`` (167.0 ps)
+     - ``u_reg_port.request_q$_DFF_P_`` (75.9 ps)
+
+Sign-off measures the mean on its own extraction, and in R15 it picked other
+``clk`` registers at SS and TT (``u_table_access.state_capture[81]$_DFF_P_``
+at SS). On the hand-off netlist and SPEF the clock reaches those registers
+1.3 ps (SS) and 0.4 ps (TT) from the mean, so the budgets move by no more
+than that between the two choices.
+
+The block's own file, ``constraints/exposure_bank.sdc``, is the one that
+sign-off and the layout flow read. It selects the mode and corner through Tcl
+variables and measures the mean arrival with the SDC procedures that the
+sign-off command installs, so it is not part of the hand-off.
+
+``make views-sdc`` reads each standalone file back in OpenSTA with the
+hand-off netlist and the SPEF of its corner. The typical corner uses the slow
+SPEF, because the kit has a single set of RC rules. The check holds each file
+to the limits and the grade's rules, then times it against the block's own
+file, read with those procedures, in the same way. The port delays with their
+reference pins, the worst setup and hold slack, the setup and hold slack of
+every port and the constraints that the timer writes back must all be the
+same, to 0.001 ps. A line that is not a constraint, such as a ``source`` or
+an ``if``, fails the check as well. ``make views-sdc-fails`` shows the check
+refusing a copy without the SRAM derate, a copy with the event input budget
+at 600 ps instead of 500 ps, the constraints as the timer writes them back,
+which have lost their reasons, and the block's own file, which sources the
+procedures. On R15's views the standalone files and the block's own file gave
+the same figures:
+
+.. list-table:: Worst slack on the hand-off views of R15, in ps
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - ``func``
+     - SS
+     - 47.135
+     - 17.217
+   * - ``func``
+     - TT
+     - 382.055
+     - 10.580
+   * - ``func``
+     - FF
+     - 502.795
+     - 8.729
+   * - ``shift``
+     - SS
+     - 1052.171
+     - 29.529
+   * - ``shift``
+     - TT
+     - 1119.735
+     - 12.453
+   * - ``shift``
+     - FF
+     - 1157.628
+     - 13.128
+
+These are OpenSTA's figures with the kit's Liberty files. Sign-off's own
+(+60.2 ps setup and +18.6 ps hold at SS) differ because it times its own
+extraction of the database, with copies of the kit's sequential cell
+libraries in which the clock gates' arcs carry no ``when`` condition.
 
 In a flat parent session the block's derates, case analysis and exceptions
 still apply to its instance, while its port budgets give way to the parent's
@@ -512,13 +606,86 @@ points for each rail. The block's own drop was 1.37% (8.64 mV) on ``VDD`` and
 chip's grid, from its bumps down to these points, may therefore add at most
 0.63% (4.0 mV).
 
-Sign-off's power for the whole block is 42.96 mW at SS on the testbench's
-sustained workload, and the ten SRAMs take 39.0 mW of it. Sign-off adds the
-estimated macro power (1.2 mW for each 256x128, 2.0 mW for each 256x256 and
-1.5 mW for each 2048x39) to what the SRAMs' Liberty views give, about 2.3 mW
-for each macro, so every macro counts 3.5 to 4.3 mW in both the power and the
-IR drop. We have not checked whether the two sources overlap. Both figures
-are estimates.
+The power below is sign-off's power check in R15. It ran the testbench's
+sustained workload (``test=workload``, 17.2 us with ``clk`` at 1.242 ns) on
+the routed netlist with its extracted parasitics, in ``func`` at SS, and took
+the activity of all 175,629 pins from that run. Its report gives these lines:
+
+.. code-block:: none
+
+   "total": "42.96 mW on the run test=workload, mode func, corner SS"
+   "power_mw": 42.957210363913575
+   "internal_power_mw": 23.811538773155007
+   "switching_power_mw": 1.6246100555430927
+   "leakage_power_mw": 1.7210623113453312
+   "clock_power_mw": 1.0948889168567177
+   "sequential_power_mw": 1.3851625092939912
+   "combinational_power_mw": 1.442840461592561
+   "macro_power_mw": 39.034318476170306
+
+Internal, switching and leakage power add up to 27.157 mW, which is what the
+Liberty views give for every instance (the check's table of instances sums to
+the same). The total is 15.800 mW higher. That is exactly the estimated macro
+power of the locked limits (1.2 mW for each of the four 256x128 macros,
+2.0 mW for each of the four 256x256 and 1.5 mW for each of the two 2048x39)
+summed over the ten macros. The command's help describes that setting
+(``[power] macro_mw``) as "added to each instance of this macro". Sign-off
+therefore adds the estimate on top of the SRAMs' own Liberty power, and each
+macro counts both. The power that the IR drop check spreads over the
+instances holds the same sum, 3.52 to 4.31 mW for each macro.
+
+.. list-table:: Power at SS on the sustained workload (R15), in mW
+   :header-rows: 1
+
+   * - part
+     - dynamic (Liberty)
+     - leakage (Liberty)
+     - macro estimate
+     - total
+   * - ten SRAM macros
+     - 21.945
+     - 1.289
+     - 15.800
+     - 39.034
+   * - clock tree (615 buffers and clock gates)
+     - 1.060
+     - 0.035
+     -
+     - 1.095
+   * - registers
+     - 1.330
+     - 0.055
+     -
+     - 1.385
+   * - other cells
+     - 1.101
+     - 0.342
+     -
+     - 1.443
+   * - block
+     - 25.436
+     - 1.721
+     - 15.800
+     - 42.957
+
+Each macro takes 2.30 to 2.38 mW from its Liberty view, nearly all of it
+internal power, and 0.129 mW of that is leakage. The static IR drop above was
+computed at the full 42.96 mW, so it counts the SRAMs twice as well. If the limits' figures were meant as each macro's whole power, the
+block takes 19.72 mW (3.92 mW of cells without the SRAMs' Liberty power, plus
+15.80 mW). The reports do not say which was meant.
+
+The reports leave these out:
+
+* how the 15.8 mW estimate divides into dynamic and leakage power, and what
+  activity it assumes, since the command adds it as a fixed figure whatever
+  the workload
+* power at TT and FF and in ``shift``, because the check runs at SS in
+  ``func`` alone
+* glitch power, because the activity comes from a simulation without cell
+  delays
+* corner views of the SRAMs, which have a typical Liberty view only
+
+Every SRAM figure above is therefore an estimate.
 
 Monitor keep-out
 ----------------

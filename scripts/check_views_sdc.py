@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import collections
+import concurrent.futures
 import fnmatch
 import json
 import os
@@ -21,6 +23,10 @@ MODE_CASES = {
 }
 EXCEPTIONS = {"set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_case_analysis",
               "set_disable_timing", "set_clock_groups"}
+# Commands that this check can judge
+CONSTRAINTS = {"current_design", "create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay",
+               "set_output_delay", "set_max_delay", "set_false_path", "set_load", "set_driving_cell",
+               "set_case_analysis", "set_timing_derate", "set_max_transition"}
 SESSION_TIMEOUT_S = 600
 
 
@@ -130,9 +136,7 @@ def first_value(entries, name, keys):
 
 
 def check_session(label, mode, role, commands, limits, design, failures):
-    known = {"current_design", "create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay",
-             "set_output_delay", "set_max_delay", "set_false_path", "set_load", "set_driving_cell",
-             "set_case_analysis", "set_timing_derate", "set_max_transition"}
+    known = CONSTRAINTS
     clocks = {}
     uncertainty = {}
     delays = {}
@@ -306,14 +310,36 @@ def check_reasons(path, failures):
         previous = text
 
 
+def check_standalone(path, failures):
+    """A handed-off file holds constraints and comments alone: no variable, branch or sourced file."""
+    other = None
+    continued = False
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        follows, continued = continued, text.endswith("\\")
+        if not text or text.startswith("#") or follows:
+            continue
+        command = text.split()[0]
+        if command == "source":
+            failures.append(f"{path}:{number}: sources {' '.join(text.split()[1:])}, so the file does not stand alone")
+        elif command not in CONSTRAINTS and other is None:
+            other = f"{path}:{number}: {command} is no constraint, so the file does not stand alone"
+    if other:
+        failures.append(other)
+
+
 # SESSIONS
-def read_session(sdc, mode, role, libs, netlist, top, work):
-    out = work / f"{mode}_{role}.sdc"
-    log = work / f"{mode}_{role}.log"
-    if out.exists():
-        out.unlink()
-    env = dict(os.environ, SDC_LIBS=" ".join(libs), SDC_NETLIST=netlist, SDC_TOP=top, SDC_MODE=mode, SDC_ROLE=role,
-               SDC_FILE=str(pathlib.Path(sdc).resolve()), SDC_OUT=str(out.resolve()))
+def read_session(sdc, mode, role, libs, netlist, top, work, name, spef=None):
+    out = work / f"{name}.sdc"
+    log = work / f"{name}.log"
+    slack = work / f"{name}.slack.tsv"
+    for path in (out, slack):
+        if path.exists():
+            path.unlink()
+    env = {key: value for key, value in os.environ.items() if not key.startswith("SIGNOFF_")}
+    env.update(SDC_LIBS=" ".join(libs), SDC_NETLIST=netlist, SDC_TOP=top, SDC_MODE=mode, SDC_ROLE=role,
+               SDC_FILE=str(pathlib.Path(sdc).resolve()), SDC_OUT=str(out.resolve()), SDC_SPEF=spef or "",
+               SDC_SLACK=str(slack.resolve()))
     try:
         with open(log, "w") as channel:
             status = subprocess.run(["sta", "-no_splash", "-exit", str(HERE / "check_views_sdc.tcl")], env=env,
@@ -322,31 +348,132 @@ def read_session(sdc, mode, role, libs, netlist, top, work):
         raise Failure(f"{mode}/{role}: the timer ran past {SESSION_TIMEOUT_S} s, see {log}")
     text = log.read_text()
     reading = text.partition(f"READING ")[2].partition("\nREAD\n")
-    if status != 0 or "WRITTEN" not in text or not out.is_file() or not reading[1]:
+    timed = not spef or ("TIMED" in text and slack.is_file())
+    if status != 0 or "WRITTEN" not in text or not out.is_file() or not reading[1] or not timed:
         lines = [line for line in text.splitlines() if "rror" in line][:3] or text.splitlines()[-3:]
         raise Failure(f"{mode}/{role}: the constraints could not be read, see {log}: {' | '.join(lines)}")
     complaints = [line for line in reading[0].splitlines()[1:] if line.startswith(("Warning", "Error"))]
     if complaints:
         raise Failure(f"{mode}/{role}: the timer complained while reading, see {log}: {complaints[0]}")
-    return read_written(out)
+    return read_written(out), read_slack(slack) if spef else None
+
+
+def read_slack(path):
+    figures = {"worst": {}, "ports": {}}
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "worst" and len(fields) == 3:
+            figures["worst"][fields[1]] = fields[2]
+        elif fields[0] == "port" and len(fields) == 4:
+            figures["ports"][fields[1]] = (fields[2], fields[3])
+        else:
+            raise Failure(f"{path}:{number}: cannot read {line.strip()}")
+    if set(figures["worst"]) != {"setup", "hold"} or not figures["ports"]:
+        raise Failure(f"{path}: no worst slack or no port")
+    return figures
+
+
+# AGAINST THE SOURCE CONSTRAINTS
+def port_delays(commands):
+    """(port, input or output, min or max) -> (delay, clock, reference pin), as the timer wrote them back."""
+    delays = {}
+    for where, command, words in commands:
+        if command not in ("set_input_delay", "set_output_delay"):
+            continue
+        clock = [name for kind, name in objects(words) if kind == "clocks"]
+        pins = [name for kind, name in objects(words) if kind == "pins"]
+        sides = [side for side in ("max", "min") if flag(words, f"-{side}")] or ["max", "min"]
+        for kind, port in objects(words):
+            if kind == "ports":
+                for side in sides:
+                    delays[(port, command[4:-6], side)] = (number(words, where), clock[0] if clock else None,
+                                                           pins[0] if pins else None)
+    return delays
+
+
+def written_lines(commands):
+    return [" ".join(str(word) for word in [command] + words) for where, command, words in commands]
+
+
+def bus(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def named(ports):
+    return ports[0] if len(ports) == 1 else f"{bus(ports[0])} ({len(ports)} bits)"
+
+
+def pair(slack):
+    return "none" if slack is None else f"setup {slack[0]}, hold {slack[1]}"
+
+
+def compare(label, standalone, source, failures):
+    """Budgets, worst slack and each port's slack must be those of the source constraints."""
+    (mine, my_slack), (theirs, their_slack) = standalone, source
+    budgets = port_delays(mine)
+    wanted = port_delays(theirs)
+    groups = {}
+    for key in sorted(set(budgets) | set(wanted)):
+        port, direction, side = key
+        if budgets.get(key) != wanted.get(key):
+            groups.setdefault((bus(port), direction, side, budgets.get(key), wanted.get(key)), []).append(port)
+    for (name, direction, side, found, given), ports in groups.items():
+        if found is None:
+            failures.append(f"{label}: {named(ports)} has no {direction} {side} delay, the source constraints give one")
+        elif given is None:
+            failures.append(f"{label}: {named(ports)} has an {direction} {side} delay that the source constraints "
+                            f"do not give")
+        else:
+            failures.append(f"{label}: {named(ports)} {direction} {side} delay {found[0]:g} ps on {found[1]} from "
+                            f"{found[2]}, where the source constraints give {given[0]:g} ps on {given[1]} from {given[2]}")
+    for side in ("setup", "hold"):
+        if my_slack["worst"][side] != their_slack["worst"][side]:
+            failures.append(f"{label}: worst {side} slack {my_slack['worst'][side]} ps, where the source constraints "
+                            f"give {their_slack['worst'][side]} ps")
+    differing = {}
+    for port in sorted(set(my_slack["ports"]) | set(their_slack["ports"])):
+        if my_slack["ports"].get(port) != their_slack["ports"].get(port):
+            differing.setdefault(bus(port), []).append(port)
+    for name, ports in differing.items():
+        port = ports[0]
+        failures.append(f"{label}: the slack of {named(ports)} differs, {port} {pair(my_slack['ports'].get(port))} ps "
+                        f"where the source constraints give {pair(their_slack['ports'].get(port))} ps")
+    mine_lines = collections.Counter(written_lines(mine))
+    their_lines = collections.Counter(written_lines(theirs))
+    if mine_lines != their_lines:
+        extra = sorted((mine_lines - their_lines).elements())
+        missing = sorted((their_lines - mine_lines).elements())
+        failures.append(f"{label}: the timer writes back {len(extra)} constraints that the source constraints do not "
+                        f"give and lacks {len(missing)} of theirs, first {(extra or missing)[0]}")
+
+
+def session_of(path):
+    match = re.search(r"_([a-z]+)_(slow|typical|fast)\.sdc$", pathlib.Path(path).name)
+    if not match:
+        raise Failure(f"{path}: the name does not end in _MODE_CORNER.sdc")
+    return match.group(1), match.group(2)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sdc", required=True, help="handed-off constraints")
+    parser.add_argument("--sdc", nargs="+", required=True, help="handed-off constraints, one file a mode and corner")
+    parser.add_argument("--source", help="the block's own constraints, read with the sign-off mean-arrival procedures")
+    parser.add_argument("--spef", nargs="+", default=[], help="CORNER=FILE, handed-off parasitics of each corner")
+    parser.add_argument("--only", help="MODE/CORNER, to check one file alone")
     parser.add_argument("--netlist", required=True, help="handed-off netlist")
     parser.add_argument("--config", required=True, help="sign-off configuration, with its modes and limits")
     parser.add_argument("--design", required=True)
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--typical-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
     failures = []
     rows = []
     try:
-        for path in [args.sdc, args.netlist, args.config, args.design]:
+        for path in args.sdc + [args.netlist, args.config, args.design] + ([args.source] if args.source else []):
             if not pathlib.Path(path).is_file():
                 raise Failure(f"no file {path}")
         work = pathlib.Path(args.work)
@@ -379,26 +506,71 @@ def main():
             "resets": [design_file["reset"]["port"]] + [reset["port"] for reset in design_file.get("more_resets", [])],
         }
 
-        check_reasons(args.sdc, failures)
+        # FILES AND PARASITICS
+        files = {}
+        for path in args.sdc:
+            session = session_of(path)
+            if session in files:
+                raise Failure(f"{path} and {files[session]} are both for {'/'.join(session)}")
+            files[session] = path
+        wanted = [(mode, role) for mode in modes for role in ROLES]
+        if args.only:
+            wanted = [tuple(args.only.split("/"))]
+        for mode, role in wanted:
+            if (mode, role) not in files:
+                raise Failure(f"no constraints for mode {mode} at the {role} corner among {' '.join(args.sdc)}")
+        spefs = dict(item.split("=", 1) for item in args.spef)
+        if args.source:
+            for mode, role in wanted:
+                if not pathlib.Path(spefs.get(role, "")).is_file():
+                    raise Failure(f"no parasitics for the {role} corner, so the source constraints cannot be compared")
+
+        # SESSIONS
+        # Each standalone file is read, and timed against the source constraints when those are given.
         libs = {"slow": args.slow_libs, "typical": args.typical_libs, "fast": args.fast_libs}
-        for mode in modes:
-            for role in ROLES:
-                label = f"{mode}/{role}"
-                commands = read_session(args.sdc, mode, role, libs[role], args.netlist, top, work)
-                figures = check_session(label, mode, role, commands, limits, design, failures)
-                periods = ", ".join(f"{words[words.index('-name') + 1]} {float(words[words.index('-period') + 1]):g}"
-                                    for where, command, words in commands if command == "create_clock")
-                rows.append((label, figures, periods))
+        jobs = {}
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            for mode, role in wanted:
+                spef = spefs.get(role) if args.source else None
+                jobs[(mode, role, "standalone")] = pool.submit(
+                    read_session, files[(mode, role)], mode, role, libs[role], args.netlist, top, work,
+                    f"{mode}_{role}", spef)
+                if args.source:
+                    jobs[(mode, role, "source")] = pool.submit(
+                        read_session, args.source, mode, role, libs[role], args.netlist, top, work,
+                        f"{mode}_{role}_source", spef)
+        results = {}
+        for key, job in jobs.items():
+            try:
+                results[key] = job.result()
+            except Failure as failure:
+                failures.append(str(failure))
+
+        for mode, role in wanted:
+            label = f"{mode}/{role}"
+            check_standalone(files[(mode, role)], failures)
+            check_reasons(files[(mode, role)], failures)
+            if (mode, role, "standalone") not in results:
+                continue
+            commands, slack = results[(mode, role, "standalone")]
+            figures = check_session(label, mode, role, commands, limits, design, failures)
+            if args.source and (mode, role, "source") in results:
+                compare(label, results[(mode, role, "standalone")], results[(mode, role, "source")], failures)
+            periods = ", ".join(f"{words[words.index('-name') + 1]} {float(words[words.index('-period') + 1]):g}"
+                                for where, command, words in commands if command == "create_clock")
+            timing = f"{slack['worst']['setup']:>8s} {slack['worst']['hold']:>8s}" if slack else f"{'-':>8s} {'-':>8s}"
+            rows.append((label, figures, periods, timing))
     except Failure as failure:
         failures.append(str(failure))
     except (OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         failures.append(f"cannot check: {error!r}")
 
-    print("mode/role      cell late  macro late  clock periods (ps)")
-    for label, figures, periods in rows:
+    print("mode/role      cell late  macro late    setup     hold  clock periods (ps)")
+    for label, figures, periods, timing in rows:
         cell = figures.get("cell late")
         macro = figures.get("macro late")
-        print(f"{label:13s}  {'-' if cell is None else f'{cell:.3f}':>9s}  {'-' if macro is None else f'{macro:.3f}':>10s}  {periods}")
+        print(f"{label:13s}  {'-' if cell is None else f'{cell:.3f}':>9s}  {'-' if macro is None else f'{macro:.3f}':>10s}  "
+              f"{timing}  {periods}")
     for failure in list(dict.fromkeys(failures))[:40]:
         print(f"FAIL  {failure}")
     print(f"check_views_sdc: {'FAIL' if failures else 'PASS'}")

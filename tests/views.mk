@@ -1,4 +1,4 @@
-VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)_check
 VIEWS_BAD_DIR = $(VIEWS_CHECK_DIR)/bad
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 PYTHON_EXE ?= python3
@@ -48,10 +48,12 @@ views-lef-fails:
 
 # TIMING MODELS AT A PARENT
 # parent_timing: CORNER, LIBERTY, WORK. The routed block and a parent that holds its model are timed alike.
+# The block is constrained by its own file, because the check sets every port delay again from the mean clock
+# arrival that the sign-off procedures measure, which the reference-pin delays of the standalone files would refuse.
 kit_libs_slow = $(KIT_SLOW_LIBS)
 kit_libs_fast = $(KIT_FAST_LIBS)
 parent_timing = $(PYTHON) scripts/parent_timing.py --corner $(1) --top $(TOP) --netlist $(VIEWS_DIR)/$(TOP).v \
-	--spef $(VIEWS_DIR)/$(TOP)_$(1).spef --sdc $(VIEWS_DIR)/$(TOP).sdc --liberty $(2) --libs $(kit_libs_$(1)) \
+	--spef $(VIEWS_DIR)/$(TOP)_$(1).spef --sdc $(SDC) --liberty $(2) --libs $(kit_libs_$(1)) \
 	--limits signoff/$(TOP).limits.toml --tolerance $(MODEL_TOLERANCE) --work $(3)
 
 views-liberty:
@@ -98,22 +100,35 @@ views-gds-fails:
 	@rm -f $(VIEWS_BAD_DIR)/second_top.gds $(VIEWS_BAD_DIR)/outline_wide.gds
 
 # CONSTRAINTS
-check_sdc = $(PYTHON) scripts/check_views_sdc.py --sdc $(1) --netlist $(VIEWS_DIR)/$(TOP).v --config $(SIGNOFF_CONFIG) \
-	--design $(DESIGN_JSON) --slow-libs $(KIT_SLOW_LIBS) --typical-libs $(KIT_TYPICAL_LIBS) --fast-libs $(KIT_FAST_LIBS) \
-	--work $(2)
+# check_sdc: FILES, WORK, OPTIONS. Each standalone file is read back, held to the grade rules and the limits, and
+# timed on the routed block against the block's own constraints.
+check_sdc = $(PYTHON) scripts/check_views_sdc.py --sdc $(1) --source $(SDC) \
+	--spef $(foreach corner,$(SDC_CORNERS),$(corner)=$(call view_spef,$(corner))) --netlist $(VIEWS_DIR)/$(TOP).v \
+	--config $(SIGNOFF_CONFIG) --design $(DESIGN_JSON) --slow-libs $(KIT_SLOW_LIBS) --typical-libs $(KIT_TYPICAL_LIBS) \
+	--fast-libs $(KIT_FAST_LIBS) --jobs $(VIEWS_JOBS) --work $(2) $(3)
 
 views-sdc:
-	@$(call check_sdc,$(VIEWS_DIR)/$(TOP).sdc,$(VIEWS_CHECK_DIR)/sdc)
+	@$(call check_sdc,$(STANDALONE_SDC),$(VIEWS_CHECK_DIR)/sdc)
 
-# A copy of the constraints without the SRAMs' late derate, and the constraints as the timer writes them back
-# for the functional mode at the slow corner.
+# Copies of the functional constraints at the slow corner without the SRAMs' late derate, with the event input
+# budget at 600 ps instead of 500, and as the timer writes them back, and the block's own file, which sources the
+# sign-off procedures, in their place.
+SDC_SAMPLE := $(VIEWS_DIR)/$(TOP)_func_slow.sdc
+sdc_bad = $(VIEWS_BAD_DIR)/$(1)/$(TOP)_func_slow.sdc
+
 views-sdc-fails:
-	@mkdir -p $(VIEWS_BAD_DIR)
-	@sed -f tests/views/sdc_sram_derate_dropped.sed $(VIEWS_DIR)/$(TOP).sdc > $(VIEWS_BAD_DIR)/sram_derate_dropped.sdc
-	@$(call changed,$(VIEWS_DIR)/$(TOP).sdc,$(VIEWS_BAD_DIR)/sram_derate_dropped.sdc)
-	@$(call refuse,check_views_sdc.py without the SRAM derate,$(call check_sdc,$(VIEWS_BAD_DIR)/sram_derate_dropped.sdc,$(VIEWS_BAD_DIR)/sdc_derate),$(VIEWS_BAD_DIR)/sdc_derate.log,^FAIL  func/slow: macro late 1.110 is below 1.16)
+	@mkdir -p $(foreach case,sram_derate_dropped budget_changed written own_constraints,$(VIEWS_BAD_DIR)/$(case))
+	@sed -f tests/views/sdc_sram_derate_dropped.sed $(SDC_SAMPLE) > $(call sdc_bad,sram_derate_dropped)
+	@$(call changed,$(SDC_SAMPLE),$(call sdc_bad,sram_derate_dropped))
+	@$(call refuse,check_views_sdc.py without the SRAM derate,$(call check_sdc,$(call sdc_bad,sram_derate_dropped),$(VIEWS_BAD_DIR)/sdc_derate,--only func/slow),$(VIEWS_BAD_DIR)/sdc_derate.log,^FAIL  func/slow: macro late 1.110 is below 1.16)
+	@sed -f tests/views/sdc_budget_changed.sed $(SDC_SAMPLE) > $(call sdc_bad,budget_changed)
+	@$(call changed,$(SDC_SAMPLE),$(call sdc_bad,budget_changed))
+	@$(call refuse,check_views_sdc.py with a changed budget,$(call check_sdc,$(call sdc_bad,budget_changed),$(VIEWS_BAD_DIR)/sdc_budget,--only func/slow),$(VIEWS_BAD_DIR)/sdc_budget.log,^FAIL  func/slow: event_valid input max delay 600 ps on clk from .* the source constraints give 500 ps)
+	@rm -f $(call sdc_bad,written)
 	@SDC_LIBS="$(KIT_SLOW_LIBS)" SDC_NETLIST=$(VIEWS_DIR)/$(TOP).v SDC_TOP=$(TOP) SDC_MODE=func SDC_ROLE=slow \
-		SDC_FILE=$(VIEWS_DIR)/$(TOP).sdc SDC_OUT=$(VIEWS_BAD_DIR)/written.sdc \
+		SDC_FILE=$(SDC_SAMPLE) SDC_OUT=$(call sdc_bad,written) \
 		sta -no_splash -exit scripts/check_views_sdc.tcl > $(VIEWS_BAD_DIR)/written_sdc.log 2>&1
-	@test -s $(VIEWS_BAD_DIR)/written.sdc || { echo "the timer wrote no constraints, see $(VIEWS_BAD_DIR)/written_sdc.log"; exit 1; }
-	@$(call refuse,check_views_sdc.py on written constraints,$(call check_sdc,$(VIEWS_BAD_DIR)/written.sdc,$(VIEWS_BAD_DIR)/sdc_written),$(VIEWS_BAD_DIR)/sdc_written.log,^FAIL  .*written.sdc:[0-9]+: set_max_delay has no reason)
+	@test -s $(call sdc_bad,written) || { echo "the timer wrote no constraints, see $(VIEWS_BAD_DIR)/written_sdc.log"; exit 1; }
+	@$(call refuse,check_views_sdc.py on written constraints,$(call check_sdc,$(call sdc_bad,written),$(VIEWS_BAD_DIR)/sdc_written,--only func/slow),$(VIEWS_BAD_DIR)/sdc_written.log,^FAIL  .*written/$(TOP)_func_slow.sdc:[0-9]+: set_max_delay has no reason)
+	@cp $(SDC) $(call sdc_bad,own_constraints)
+	@$(call refuse,check_views_sdc.py on the block's own constraints,$(call check_sdc,$(call sdc_bad,own_constraints),$(VIEWS_BAD_DIR)/sdc_own,--only func/slow),$(VIEWS_BAD_DIR)/sdc_own.log,^FAIL  .*own_constraints/$(TOP)_func_slow.sdc:[0-9]+: sources .* so the file does not stand alone)

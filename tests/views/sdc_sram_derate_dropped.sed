@@ -1,1 +1,1 @@
-/^set_timing_derate -late -cell_delay \$sram_late /d
+/^set_timing_derate -late -cell_delay [0-9.]* \[get_lib_cells/d
