@@ -238,9 +238,9 @@ layout-picture: $(FLOW_DIR)/eco.odb
 		PICTURE_LAYERS="M3 M4 M5 M6 M7" PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks.
-# Each step runs even when an earlier one failed, and the target fails if any did.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# Release 1.0 from a clean checkout to GDS and the views, its sign-off and the project's own checks, then the
+# release 1.1 ECO on the routed 1.0 database with its own (eco/eco.mk). Each step runs even when an earlier one
+# failed, and the target fails if any did. SIGNOFF_FLAGS=--release applies the release bars to both.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
@@ -251,6 +251,7 @@ signoff:
 	for check in trunk-share slvt-share check-floorplan scan-shift four-state grade-rules views-check views-check-fails; do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; \
+	$(MAKE) eco-signoff || { echo "the ECO's sign-off failed"; status=1; }; \
 	exit $$status
 
 clean-flow:

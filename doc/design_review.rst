@@ -148,3 +148,46 @@ Second review
      - serious
      - the poison word is zero data with check bits 0x03, whatever the data were
      - ``ecc/poison_word_arbitrary_data``
+
+Release 1.1 change request
+--------------------------
+
+The request for the firm-wide kill was reviewed once against the interface,
+the specification, the register map's RTL and the sign-off command's ECO
+checks, before it was filed. Each finding below is fixed in the request as
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The released register case writes all ones to 0x0210 as an unmapped address and expects zero. On the patched design that write sets ``KILL_ALL``, reads back 1, and the next new order is rejected with 20, so 1.0 software that sweeps the map stops all trading.
+     - serious
+     - 0x0210 leaves the unmapped addresses, the patched case takes 0x0211, and the interface note warns that 1.0 software must not write 0x0210
+     - ``regport`` unmapped addresses and reset values in the patched bench; the released case against the patched RTL fails with 314 mismatches (verification note, Release 1.1)
+   * - K2
+     - "Every new order is rejected with 20" contradicts the reason order: a zero-quantity new order under ``KILL_ALL`` is malformed (18), and one on a poisoned state row gives 19.
+     - serious
+     - every new order not answered 17, 18 or 19 gets 20
+     - ``regport/firm_kill`` with malformed and uncorrectable orders under ``KILL_ALL``
+   * - K3
+     - A core reset case that expects a new order to pass after the sweep cannot pass, because the sweep zeroes limits and prices, so the order fails rule 1.
+     - serious
+     - expect rule 1 after the sweep, then reload limits and prices and expect a pass
+     - ``reset_core/firm_kill_cleared``
+   * - K4
+     - Following the register map's clock gate scheme adds a gate, which the frozen clock tree comparison reports as added. The flop sits by the register logic, where the nearest chain may be the ``reg_clk`` one, which the scan shift check refuses.
+     - serious
+     - the flop and its gate are listed under the frozen exceptions with their reason, and the flop joins the nearest chain on ``clk``
+     - the ECO's ``frozen`` check (two allowed clock tree changes) and ``make scan-shift`` on the ECO netlist
+   * - K5
+     - A bound on rerouted nets that counts only the changed nets fails, because the router also moves neighbouring wires and can move the clock trunks. Each extra DRC draw empties its output folder.
+     - minor
+     - the ``nets_rerouted`` bound is set after a trial route, unneeded moves are held rather than the bound widened, and extra DRC draws run with folders of their own
+     - the ECO's ``frozen`` figures and ``goals`` check, and ``make eco-drc-windows`` with the draws named in the ECO run record

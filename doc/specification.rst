@@ -548,3 +548,121 @@ event-to-verdict latency as ``FIGURE latency_cycles``. Other runs cover
 back-to-back hazards on every row kind, rules at their limits, register port
 traffic, error injection and repair, and each reset alone in mid-traffic with
 an access in the first cycle after it ends.
+
+Release 1.1: firm-wide kill by ECO
+----------------------------------
+
+Release 1.1 adds ``KILL_ALL`` at 0x0210 (interface note, Firm-wide kill).
+It is made as a chip team makes a late change after sign-off, as a functional
+ECO on the routed database of release 1.0, which stays exactly buildable. The
+released RTL and testbench are not edited. Every change is a patch under
+``eco/`` that make applies to a copy under ``build/eco/src``.
+
+RTL
+~~~
+
+``KILL_ALL`` is one flop in ``reg_map`` behind its own clock gate, written as
+the ``KILL`` words are, with the core reset in the gate's enable and the
+flop's input. ``table_access`` ORs it into the per-account kill bit where the
+index stage samples that bit, so it meets events exactly as ``KILL`` does, and
+the verdict keeps reasons 17, 18 and 19 ahead of 20. The read multiplexer
+returns it at 0x0210. The patched RTL synthesizes with the project's synthesis
+script and settings to 37,002 cells, of which 7,480 are registers, one more
+than release 1.0. Every register keeps its name, so the two netlists differ
+in exactly one register, ``u_reg_map.kill_all_q``.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+Resynthesis restructures the logic far from the change, so the patch is not
+copied from the new netlist. It is written at gate level in
+``eco/kill_all.tcl`` against the fan-in of the registers that the RTL change
+touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - 1.0 input
+     - 1.1 input
+   * - ``u_reg_map.kill_all_q`` (new)
+     - none
+     - ``reset_n & wdata[0]``, the net that feeds bit 0 of every ``KILL`` word
+   * - its clock gate enable (new)
+     - none
+     - ``(write_start & addr == 0x0210) | !reset_n``
+   * - ``u_table_access.slot_index[2]`` (killed)
+     - ``kill[account] & !repair_enter``
+     - the 1.0 input ``| (kill_all & !repair_enter)``
+   * - ``u_reg_port.rdata_hold_q[0]``
+     - ``!write & read_word[0]``
+     - the 1.0 input ``| (!write & addr == 0x0210 & kill_all)``
+
+The 14 gates, the flop (the scan twin ``SDFHx1``) and the clock gate
+(``ICGx1``) read their inputs at pins of 1.0 cells that both netlists name
+alike. The address, write and request terms come from the ``QN`` pins of the
+command registers in ``reg_port``, the commit and ready terms from those in
+``reg_map`` and ``table_access``, ``repair_enter`` from the ``D`` pin of the
+index stage's ``is_repair`` bit, and the core reset from the net of its buffer
+tree nearest to the ``KILL`` clock gates. The new clock gate hangs on the
+clock leaf of the ``KILL`` words' gates and takes their test enable. The
+equivalence check proves the patched layout equal to the resynthesized
+netlist register by register, which is what shows that each 1.0 net is the
+signal the table names.
+
+Layout
+~~~~~~
+
+The ECO stages start from a copy of 1.0's final database:
+
+* ``eco/kill_all.tcl`` adds the cells, places each at the mean of the cells
+  it connects to and legalizes it with every 1.0 cell locked, stitches the
+  flop into the nearest chain on ``clk`` ahead of its nearest flop (one
+  chain grows by one flop), and repairs slew, setup and hold with the 1.0
+  cells untouchable, so that repair can only size the patch's cells and add
+  buffers.
+* ``eco/route_changed.tcl`` routes the changed nets in a session of their
+  own. Every other routed net is made a special net with its wiring as special
+  wires, which the router keeps. Where held wires shut in a new pin, or a
+  held wire is left shorted to a new one, that held net alone is routed again
+  and the router tries again.
+* ``scripts/splice_nets.py`` takes the wiring of the routed nets into the
+  placed DEF, and ``eco/finish.tcl`` fills, checks and writes the final
+  database, DEF and netlist. The GDS and the hand-off views follow as for 1.0.
+
+A trial with the flow's own incremental routing moved 35 nets that the change
+does not need, and could move the clock trunk's wires too. With the wiring
+held, only the changed nets and the held nets named by the router move.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/exposure_bank_eco.toml`` includes the same locked limits as 1.0. Its
+``[frozen]`` table compares the ECO's DEF with 1.0's and keeps pins, pin
+order, outline, placement and the clock tree. The new flop and its clock gate
+are the only exceptions, as new sinks of the tree. Its goals bound the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - ``cells_added``
+     - 24
+     - the 16 cells of the patch and up to half as many repair buffers
+   * - ``cells_removed``
+     - 0
+     - the patch only adds logic beside the 1.0 cones
+   * - ``cells_moved``
+     - 0
+     - every 1.0 cell stays where it is
+   * - ``nets_rerouted``
+     - 64
+     - the 52 nets with a new or moved pin and the held nets that the router
+       must move to reach a new pin or to clear a short
+
+The bench, coverage and mutants run on the patched RTL and testbench, the
+equivalence check against the resynthesized netlist, and the RTL check against
+the patched RTL. Every own check and view check of 1.0 runs on the ECO layout
+as well.

@@ -312,6 +312,14 @@ New cases
        order over its quantity limit (rule 1 or 20), an order within it (0 or
        20), its cancel (0, or 22 after a killed order) and an order on account
        300, whose own ``KILL`` bit gives 20 either way.
+   * - ``regport``
+     - ``firm_kill_repair``
+     - With ``KILL_ALL`` set, the state row of account 120 takes a double
+       error, so its next order and ack get 19. The repair of the row through
+       ``REPAIR_COMMIT`` is acknowledged under ``KILL_ALL``. After it an ack
+       and a fill on the row pass, an order gets 20 and a cancel over the rest
+       gets 23. Once ``KILL_ALL`` is cleared, an order on the account is
+       accepted and probes read the repaired accumulators back.
    * - ``reset_core``
      - ``firm_kill_cleared``
      - ``KILL_ALL`` is set on a loaded account, and a core reset comes in the
@@ -338,10 +346,14 @@ and ``firm_kill_races_orders`` together.
 Results
 ~~~~~~~
 
-From the function checks on the working tree over commit 413895f, after
-``make eco-src`` and the ``eco-cases`` target:
+From the function checks on the working tree over commit 2bfeccd, after
+``make eco-sources``:
 ``signoff run signoff/exposure_bank_eco.toml --only
-lock,design,bench,coverage,mutants -j 4 --out build/eco_function``.
+lock,design,bench,coverage -j 4 --out build/eco_function2``. The mutant
+scores come from the earlier run over commit 413895f, before
+``firm_kill_repair`` was added (the same command with ``mutants`` in
+``--only`` and ``--out build/eco_function``). We have not run the mutants
+again.
 
 .. list-table::
    :header-rows: 1
@@ -358,14 +370,15 @@ lock,design,bench,coverage,mutants -j 4 --out build/eco_function``.
    * - bench
      - 9 runs pass in 2.9 s of RTL simulation, latency 7 cycles, 500.0 events
        per thousand cycles
-     - 9 runs pass in 2.6 s of RTL simulation, latency 7 cycles, 500.0 events
+     - 9 runs pass in 2.4 s of RTL simulation, latency 7 cycles, 500.0 events
        per thousand cycles
    * - coverage
      - 99.7% of lines and 99.1% of branches
      - 99.7% of lines (640 of 642) and 99.1% of branches (225 of 227)
    * - mutants
      - 27 of 30 caught, and 19 of 20 in control logic
-     - 27 of 30 caught, and 19 of 20 in control logic
+     - 27 of 30 caught, and 19 of 20 in control logic, without
+       ``firm_kill_repair``
 
 The survivors on the patched RTL are the four of release 1.0, for the reasons
 given under Survivors and gaps:

@@ -89,28 +89,31 @@ $(ECO_GDS): $(ECO_FLOW_DIR)/eco.odb scripts/gds_merge.py
 
 # ECO SIGN-OFF AND OWN CHECKS
 # The ECO layout is named as the flow names its last stage, so the 1.0 targets run on it with FLOW_DIR pointed
-# at it. -o keeps make from rebuilding that stage with the 1.0 flow.
+# at it. -o keeps make from building stages there with the 1.0 flow. The floorplan check compares the ECO
+# layout with the 1.0 floorplan.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_CHECKS_DIR := build/checks/eco
-ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FLOW_DIR)/eco.odb FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FLOW_DIR)/eco.odb -o $(ECO_FLOW_DIR)/global_place.odb \
+	FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def \
 	SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=build/signoff/$(TOP)_eco DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	SYNTH_DIR=$(ECO_SYNTH_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) EARLY_DEF=$(ECO_FINAL_DEF) \
 	CHECK_DEF=$(ECO_FINAL_DEF) VIEWS_CHECK_DIR=$(ECO_CHECKS_DIR)/views
-ECO_CHECKS := trunk-share slvt-share check-floorplan scan-shift eco-four-state grade-rules views-check views-check-fails
+ECO_CHECKS := trunk-share slvt-share check-floorplan scan-shift eco-four-state grade-rules views-check views-check-fails \
+	eco-drc-windows eco-drc-windows-fails
 
-.PHONY: eco-build eco-views eco-four-state eco-signoff eco-function-checks
+.PHONY: eco-build eco-views eco-four-state eco-signoff eco-function-checks eco-drc-windows eco-drc-windows-fails
 
 eco-build: eco-sources eco-synth eco-layout eco-gds
 	$(ECO_MAKE) views
 
 eco-views: eco-build
 
-# The four-state simulation of the patched RTL and its synthesized netlist.
+# The four-state simulation of the patched RTL and of the ECO layout's netlist, whose patch was written by hand.
 eco-four-state:
 	$(need_simulator)
 	$(PYTHON) scripts/four_state.py --design $(ECO_DESIGN_JSON) --simulator '$(run_sim)' --gate-simulator '$(run_gate_sim)' \
-		--netlist $(ECO_NETLIST) --out $(ECO_CHECKS_DIR)/four_state
+		--netlist $(ECO_FLOW_DIR)/eco.v --out $(ECO_CHECKS_DIR)/four_state
 
 eco-signoff: eco-build
 	status=0; \
@@ -123,3 +126,34 @@ eco-signoff: eco-build
 # CI runs the function checks of the ECO configuration on the patched copy.
 eco-function-checks: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci-eco-function
+
+# DRC WINDOWS OF THE CHANGE
+# The deck runs on a draw of the die's windows. The draws of these seeds, each run alone on the same GDS into a
+# folder of its own, add the windows that the sign-off run's draw left out of the change, so that every new
+# cell and every rerouted wire has been through the deck.
+ECO_DRC_SEEDS :=
+ECO_DRC_FOLDERS := build/signoff/$(TOP)_eco/drc $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/$(TOP)_eco_drc_$(seed)/drc)
+drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --def $(ECO_FINAL_DEF) --cells $(ECO_FLOW_DIR)/new_cells.txt \
+	--nets $(ECO_FLOW_DIR)/changed_nets.txt $(ECO_FLOW_DIR)/released_nets.txt --lef $(KIT_CELL_LEFS) --drc $(1)
+
+eco-drc-windows:
+	@status=0; \
+	for seed in $(ECO_DRC_SEEDS); do \
+		signoff run $(ECO_SIGNOFF_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+			--out build/signoff/$(TOP)_eco_drc_$$seed || status=1; \
+	done; \
+	$(call drc_windows,$(ECO_DRC_FOLDERS)) || status=1; \
+	exit $$status
+
+# A folder with a single window of the sign-off run's draw must leave the change uncovered.
+eco-drc-windows-fails:
+	@rm -rf $(ECO_CHECKS_DIR)/drc_one_window && mkdir -p $(ECO_CHECKS_DIR)/drc_one_window
+	@cp build/signoff/$(TOP)_eco/drc/window0.gds $(ECO_CHECKS_DIR)/drc_one_window/
+	@if $(call drc_windows,$(ECO_CHECKS_DIR)/drc_one_window) > $(ECO_CHECKS_DIR)/drc_one_window.log 2>&1; then \
+		echo "drc_windows.py passed a draw of one window"; exit 1; \
+	elif ! grep -q "DRC WINDOWS FAIL: .* windows with new cells or rerouted wiring were not checked" $(ECO_CHECKS_DIR)/drc_one_window.log; then \
+		echo "drc_windows.py refused the draw of one window for another reason"; tail -3 $(ECO_CHECKS_DIR)/drc_one_window.log; exit 1; \
+	else \
+		grep -m1 "DRC WINDOWS FAIL" $(ECO_CHECKS_DIR)/drc_one_window.log; \
+		echo "drc_windows.py refused the draw of one window, as it should"; \
+	fi

@@ -49,5 +49,10 @@ write_def $::flow::dir/final.def
 # REPORTS
 flow::extract patch
 flow::report_timing patch
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+if {[regexp {VIOLATED} $violators]} {
+    puts $violators
+    flow::fail "the ECO left slew or load violations"
+}
 flow::check_supplies
 flow::report_cells patch

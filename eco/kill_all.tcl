@@ -107,7 +107,7 @@ set patch {
     eco_kill_all_select     AND4x1_ASAP7_75t_R  select     {A addr_high B addr_mid C addr_low D addr_ones}
     eco_kill_all_request    NOR3xp33_ASAP7_75t_R request   {A request_n B ready_n C write_n}
     eco_kill_all_idle       AND3x1_ASAP7_75t_R  idle       {A limit_commit_n B symbol_commit_n C repair_n}
-    eco_kill_all_write_n    NAND3xp33_ASAP7_75t_R write_sel_n {A request B idle C select}
+    eco_kill_all_write_n    NAND3x1_ASAP7_75t_R write_sel_n {A request B idle C select}
     eco_kill_all_enable     NAND2xp33_ASAP7_75t_R enable   {A write_sel_n B reset}
     u_reg_map.u_kill_all_gate.u_icg ICGx1_ASAP7_75t_R kill_all_clock {CLK kill_clock ENA enable SE gate_scan_en}
     u_reg_map.kill_all_q$_DFF_P_ SDFHx1_ASAP7_75t_R kill_all_n {CLK kill_all_clock D wdata_bit0 SE flop_scan_en}
@@ -160,12 +160,36 @@ puts "patch: [llength $new_cells] cells added, [expr {[llength $rewired] / 3}] r
 
 # PLACEMENT
 # Each new cell starts at the mean of the cells it connects to, in the order of the table, so that a cell
-# that reads another new cell follows it. Every other cell is locked while the new ones are legalized.
+# that reads another new cell follows it. A cell that drives a rewired register starts at that register, so
+# that the 1.0 net it takes over keeps about its 1.0 length. Every other cell is locked while the new ones
+# are legalized.
+proc rewired_loads {inst} {
+    upvar start_cell start_cell
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal] && [info exists start_cell([[$other getInst] getName])]} {
+                lappend loads [$other getInst]
+            }
+        }
+    }
+    return $loads
+}
+
 foreach inst $new_cells {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    foreach iterm [$inst getITerms] {
+    foreach load [rewired_loads $inst] {
+        lassign [$load getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    foreach iterm [expr {$count ? {} : [$inst getITerms]}] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
@@ -217,13 +241,27 @@ foreach inst $new_cells {
 }
 
 # SCAN
-# The new flop joins the nearest flop of a core clock chain, ahead of it in the shift order.
+# The new flop joins the nearest flop of a core clock chain, ahead of it in the shift order. A synchronizer's
+# second stage is passed over, since its first stage must shift directly into it.
+proc shifts_from_first_stage {inst} {
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {stage1_q} [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set new_flop [$block findInst [flop u_reg_map.kill_all_q]]
 lassign [$new_flop getLocation] flop_x flop_y
 set nearest ""
 set nearest_distance 0
 foreach inst [$block getInsts] {
-    if {$inst eq $new_flop || [$inst findITerm SI] eq "NULL" || [regexp {stage1_q} [$inst getName]]} {
+    if {$inst eq $new_flop || [$inst findITerm SI] eq "NULL"} {
         continue
     }
     lassign [$inst getLocation] x y
@@ -231,7 +269,7 @@ foreach inst [$block getInsts] {
     if {$nearest ne "" && $distance >= $nearest_distance} {
         continue
     }
-    if {[scan::clock_source [$inst findITerm CLK]] ne "clk"} {
+    if {[scan::clock_source [$inst findITerm CLK]] ne "clk" || [shifts_from_first_stage $inst]} {
         continue
     }
     set nearest $inst
@@ -244,13 +282,31 @@ set shift_in [[$nearest findITerm SI] getNet]
 puts "scan: [$new_flop getName] shifts into [$nearest getName], [format %.1f [expr {double($nearest_distance) / $dbu}]] um away, from [$shift_in getName]"
 
 # REPAIR
-# The cells of 1.0 keep their size and place, and buffers may be added on their nets.
+# The cells of 1.0 keep their size and place. Only the nets of the patch may be buffered, because repair would
+# otherwise also mend 1.0 nets that sit near a limit on the placement's estimates. Routing round held wires
+# lengthens the patch's nets, so they are repaired to a wider slew margin than the flow's.
+set patch_nets [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set patch_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+dict set patch_nets [$shift_in getName] 1
 foreach inst [$block getInsts] {
     if {[info exists start_cell([$inst getName])]} {
         $inst setDoNotTouch 1
     }
 }
-flow::repair_design $eco_slew_margin $cap_margin
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $patch_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+flow::repair_design $patch_slew_margin $cap_margin
 flow::repair_setup $eco_setup_margin
 flow::repair_hold $eco_hold_margin
 legalize
@@ -258,6 +314,9 @@ foreach inst [$block getInsts] {
     if {[info exists start_cell([$inst getName])]} {
         $inst setDoNotTouch 0
     }
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 
 # CHANGED NETS

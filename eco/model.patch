@@ -204,17 +204,18 @@
          case.write(address, ALL_ONES)
          case.read(address)
      case.read(global_limit_address(11))
-@@ -1074,6 +1112,9 @@
+@@ -1074,6 +1112,10 @@
      limit_and_symbol_commits(case)
      kill_bits(case)
      kill_races_orders(case)
 +    firm_kill(case)
 +    firm_kill_with_account_kills(case)
 +    firm_kill_races_orders(case)
++    firm_kill_repair(case)
      every_counter(case)
      injection_armed_status(case)
      return case
-@@ -1200,6 +1241,146 @@
+@@ -1200,6 +1242,190 @@
      case.probe(account, 405, 6)
  
  
@@ -358,10 +359,54 @@
 +        case.probe(account, 431, 6)
 +
 +
++def firm_kill_repair(case):
++    # A state row poisoned and then repaired while KILL_ALL is set. The repair is not an order, so
++    # the kill must not stop it: events after its acknowledge see the repaired row, acks and fills
++    # pass, and only new orders are killed until KILL_ALL is cleared.
++    account, symbol = 120, 432
++    others = (121, 122, 123)
++    case.load_limits(account, WIDE_OPEN)
++    case.load_symbol(symbol, 1000, 999, 1000)
++    case.expect(ACCEPTED, case.new(BUY, account, symbol, 4, 250), "firm kill repair: open buy")
++    case.write(KILL_ALL, 1)
++
++    # poison the row under the kill
++    case.inject(STATE_TABLE, 3, 77)
++    case.expect(ACCEPTED, case.ack(BUY, account, symbol), "firm kill repair: ack takes the errors")
++    for other in others:
++        case.ack(BUY, other, symbol)
++    case.expect(UNCORRECTABLE, case.new(BUY, account, symbol, 1, 250, gap=12), "firm kill repair: 19 before 20")
++    for other in others:
++        case.ack(BUY, other, symbol)
++    case.expect(UNCORRECTABLE, case.ack(BUY, account, symbol, gap=10), "firm kill repair: row poisoned")
++    case.read(UNCORRECTABLE_COUNT)
++    case.read(ERROR_CAPTURE)
++
++    # repair and trade under the kill
++    case.repair_state(account, state_row(1000, 1000, 1))
++    case.read(KILL_ALL)
++    case.expect(ACCEPTED, case.ack(BUY, account, symbol), "firm kill repair: ack on the repaired row")
++    case.expect(KILLED, case.new(BUY, account, symbol, 1, 250), "firm kill repair: order still killed")
++    case.expect(ACCEPTED, case.fill(BUY, account, symbol, 1, 250), "firm kill repair: fill")
++    case.expect(RANGE, case.cancel(BUY, account, symbol, 4, 250, done=1), "firm kill repair: cancel over the rest")
++    case.read(UNCORRECTABLE_COUNT)
++    case.read(reason_count_address(KILLED))
++
++    # released
++    case.write(KILL_ALL, 0)
++    case.expect(ACCEPTED, case.new(BUY, account, symbol, 2, 250), "firm kill repair: released")
++    case.probe(account, symbol, 5)
++    case.probe(account, symbol, 6)
++    case.probe(account, symbol, 7)
++    case.expect(ACCEPTED, case.cancel(BUY, account, symbol, 5, 250, done=1), "firm kill repair: cleanup")
++    case.write(UNCORRECTABLE_COUNT, 0)
++    case.write(ERROR_CAPTURE, 0)
++
++
  def every_counter(case):
      # Each reason once or more, then the counters are read, cleared one by one and read again.
      for reason in range(24):
-@@ -1706,6 +1887,7 @@
+@@ -1706,6 +1932,7 @@
      window_cleared(case)
      request_during_idle_reset(case)
      reset_meets_register_write(case)
@@ -369,7 +414,7 @@
      return case
  
  
-@@ -1796,6 +1978,27 @@
+@@ -1796,6 +2023,27 @@
      case.read(reason_count_address(MISSING_POSITION))
  
  
@@ -397,7 +442,7 @@
  def reset_reg():
      case = Case("reset_reg", seed=77)
      case.start()
-@@ -1860,9 +2063,33 @@
+@@ -1860,9 +2108,33 @@
      case.probe(81, 800, 10)
      case.read(reason_count_address(ACCEPTED))
      case.read(rule_shift_address(1))

@@ -3,6 +3,11 @@
 set slot_killed_bit 2
 set slot_is_repair_bit 106
 
+# REPAIR
+# Slew margin in percent for the patch's nets. The flow's own extraction read 100.3 ps on a patch net repaired
+# to the 5% of the flow's ECO, once it was routed round the held wires.
+set patch_slew_margin 20
+
 # PLACEMENT
 # Distance in um that legalization may take a new cell from its start, and the fanout above which a net's
 # loads no longer pull on that start.

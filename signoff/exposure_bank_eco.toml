@@ -31,8 +31,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 52 nets with a pin of a new cell or a rewired pin, and the held nets that the router must move to reach
-# a new pin or to clear a short. An unheld trial route moved 35 more nets that the change does not need.
+# The nets with a pin of a new cell or a rewired pin, and the held nets that the router must move to reach a
+# new pin or to clear a short. The first trial with the other wires held rerouted 64 nets. An unheld trial
+# route rerouted 87, 35 of them nets that the change does not need.
 [[goal]]
 figure = "nets_rerouted"
 max = 64

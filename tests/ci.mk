@@ -3,7 +3,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the last line counts them, and any failure fails the run.
 CI_JOBS ?= 8
-CI_STEPS := model-self-test function-checks ci-flow check-floorplan-fails four-state four-state-fails \
+CI_STEPS := model-self-test function-checks eco-function-checks ci-flow check-floorplan-fails four-state four-state-fails \
 	grade-rules grade-rules-fails scan-shift scan-shift-fails trunk-share-fails slvt-share-fails
 
 model-self-test:
