@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each run below took the design through ``make`` to the stage named, at the slow corner for setup and
-at both corners for hold. Slacks are the flow's own, on placement estimates up to the clock tree stage,
-on global routes at the route stage and on extracted wires after detailed routing. Overflow is the
+Each run below took the design through ``make`` to the stage named, at the slow corner for setup.
+Hold is the worst over the corners that the flow timed: the slow and fast corners up to R12, and the
+slow, typical and fast corners from R13 on, where the clock tree and later stages time all three.
+Slacks are the flow's own, on placement estimates up to the clock tree stage, on global routes at the route stage and on extracted wires after detailed routing. Overflow is the
 global route's, in tracks over the capacity that the layer adjustment leaves, on the gcell edges that
 exceed it. No edge exceeds its full capacity in any run. DRC is the router's count after detailed
 routing. Cells are placed instances without taps, fill and decap, and area is their cell area.
