@@ -191,3 +191,79 @@ built.
      - minor
      - the ``nets_rerouted`` bound is set after a trial route, unneeded moves are held rather than the bound widened, and extra DRC draws run with folders of their own
      - the ECO's ``frozen`` figures and ``goals`` check, and ``make eco-drc-windows`` with the draws named in the ECO run record
+
+Release 1.1 gate-level pass
+---------------------------
+
+The gate-level form of the change was given one more pass against the
+interface and the 1.0 RTL, on the first routed trial of the ECO rather than
+before the patch was written. It covered events in flight, a per-account kill
+beside ``KILL_ALL``, each reset, a read of the register and the gate-level
+patch itself, by reading, by directed simulations of the patched RTL and the
+ECO netlist, and by evaluating the patch's cones on random states. Rows G1 to
+G5 confirm the design, G6 to G10 are the faults and weaknesses it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A ``KILL_ALL`` write against orders every two cycles, at eight phases of ``reg_clk``. The kill bit is sampled at the index stage, as ``KILL`` is, and the first killed order comes at least three ``reg_clk`` edges before ``reg_ack`` rises, with exactly the timing of a write to ``KILL`` word 0.
+     - none
+     - none
+     - ``regport/firm_kill_races_orders``
+   * - G2
+     - ``KILL_ALL`` with per-account bits set and cleared, and at 0x020F and 0x0211. The decodes are exact, the reasons keep 17, 18 and 19 ahead of 20, and the kill reaches new orders only.
+     - none
+     - none
+     - ``regport/firm_kill_with_account_kills``, ``regport/firm_kill``
+   * - G3
+     - A core reset, with ``test_mode`` low and high, and a register port reset. The gate is open and the flop's input is 0 on every edge while the core reset is asserted, and the reset net of the patch is the synchronizer's output after the test bypass.
+     - none
+     - none
+     - ``reset_core/firm_kill_cleared``, ``reset_reg/firm_kill_kept``, ``make eco-four-state``
+   * - G4
+     - A read of 0x0210, 0x0200 to 0x020F, 0x0211 and other addresses, and the acknowledge of a write to 0x0210. Only a read of 0x0210 returns ``KILL_ALL``, and writes return 0.
+     - none
+     - none
+     - ``regport`` reset values and ``firm_kill`` read-back, and the ECO's ``equiv`` check
+   * - G5
+     - Each patch cell's function and each anchor's polarity, the decode over all 16 address bits, and the write strobe against ``reg_map``'s ``write_start``.
+     - none
+     - none
+     - the ECO's ``equiv`` check against the resynthesized netlist
+   * - G6
+     - The ECO's repair buffered three 1.0 nets that the patch does not use, because they sat near the slew limit on the placement's estimates. After routing, one of them reached 104.7 ps at SS against 100 ps, and the ECO's own summary did not show it.
+     - serious
+     - repair may buffer only the patch's nets and size only its cells, the patch's nets are repaired to a 20% slew margin, and the ECO's last stage fails on any slew or load violator
+     - the ECO's ``electrical`` check, and the finish stage of ``make eco-layout``
+   * - G7
+     - The scan join passed over a synchronizer's first stage, but the new flop goes ahead of the flop chosen, so a second stage could have been chosen and its pair split. The runner-up this time was ``u_reg_port.u_request_sync.stage2_q``, 2.6 um away.
+     - minor
+     - the join passes over any flop whose scan input comes from a first stage
+     - ``make scan-shift`` on the ECO netlist, which refuses a split pair
+   * - G8
+     - The four-state check of the ECO ran on the resynthesized netlist, so the hand-written enable and reset wiring that ships was never checked for X after reset.
+     - minor
+     - ``eco-four-state`` runs on the ECO layout's netlist
+     - ``make eco-four-state``
+   * - G9
+     - The write strobe NAND3 was the smallest size and was placed before its load, which left its net at the slew limit in the flow's extraction.
+     - minor
+     - a NAND3 of size x1, and the patch's slew margin of G6
+     - the ECO's ``electrical`` check
+   * - G10
+     - No case ran a repair command while ``KILL_ALL`` was set. A fault that held repairs off under ``KILL_ALL`` passed every other case.
+     - minor
+     - a directed case repairs a poisoned state row under ``KILL_ALL``
+     - ``regport/firm_kill_repair``
+   * - G11
+     - Chain 4 grows from 491 to 492 flops and no longer inverts, so test patterns from 1.0 do not fit 1.1.
+     - minor
+     - the integration notes give the chains of 1.1
+     - ``make scan-shift`` on the ECO netlist

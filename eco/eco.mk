@@ -48,6 +48,7 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/stamps/synth.sha
 # stitches the new flop into a core chain, repairs, routes the changed nets and fills again.
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_FINAL_DEF := $(ECO_FLOW_DIR)/final.def
+ECO_START := $(FLOW_DIR)/eco.odb
 ECO_GDS := $(ECO_FLOW_DIR)/$(TOP).gds
 
 .PHONY: eco-layout eco-gds
@@ -55,7 +56,7 @@ ECO_GDS := $(ECO_FLOW_DIR)/$(TOP).gds
 eco-layout: $(ECO_FLOW_DIR)/eco.odb
 eco-gds: $(ECO_GDS)
 
-$(ECO_FLOW_DIR)/start.odb: $(FLOW_DIR)/eco.odb
+$(ECO_FLOW_DIR)/start.odb: $(ECO_START)
 	@mkdir -p $(ECO_FLOW_DIR)
 	cp $< $@
 
@@ -98,7 +99,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FLOW_DIR)/eco.odb -o $(ECO_FLOW
 	FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def \
 	SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=build/signoff/$(TOP)_eco DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	SYNTH_DIR=$(ECO_SYNTH_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) EARLY_DEF=$(ECO_FINAL_DEF) \
-	CHECK_DEF=$(ECO_FINAL_DEF) VIEWS_CHECK_DIR=$(ECO_CHECKS_DIR)/views
+	CHECK_DEF=$(ECO_FINAL_DEF) VIEWS_CHECK_DIR=$(ECO_CHECKS_DIR)/views ECO_START=$(ECO_START)
 ECO_CHECKS := trunk-share slvt-share check-floorplan scan-shift eco-four-state grade-rules views-check views-check-fails \
 	eco-drc-windows eco-drc-windows-fails
 
