@@ -15,3 +15,19 @@ exposure_bank,setup_slack_ns,0.060228
 exposure_bank,synth_cells,36438
 exposure_bank,timed_endpoints,33662
 exposure_bank,wire_length_um,492824
+exposure_bank_eco,bench_cycles,14324
+exposure_bank_eco,bench_events_per_kcycle,500
+exposure_bank_eco,bench_latency_cycles,7
+exposure_bank_eco,cell_area_um2,6740.33
+exposure_bank_eco,core_area_um2,51158.3
+exposure_bank_eco,die_area_um2,58058.7
+exposure_bank_eco,excepted_endpoints,344
+exposure_bank_eco,exceptions,12
+exposure_bank_eco,hold_slack_ns,0.008713
+exposure_bank_eco,max_delays_ns,1.2412
+exposure_bank_eco,period_ns,1.2412
+exposure_bank_eco,power_mw,43.0843
+exposure_bank_eco,setup_slack_ns,0.059992
+exposure_bank_eco,synth_cells,36992
+exposure_bank_eco,timed_endpoints,33672
+exposure_bank_eco,wire_length_um,493085
