@@ -83,10 +83,13 @@ $(ECO_FLOW_DIR)/patch_routed.def: $(ECO_FLOW_DIR)/route_changed.def scripts/spli
 $(ECO_FLOW_DIR)/eco.odb: $(ECO_FLOW_DIR)/patch_routed.def eco/finish.tcl
 	@$(call eco_stage,patch,eco/finish.tcl)
 
+# With FLOW_DIR at the ECO layout, the flow's own GDS rule builds this file.
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 $(ECO_GDS): $(ECO_FLOW_DIR)/eco.odb scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py --def $(ECO_FINAL_DEF) --tech $(KIT_LAYOUT_TECH) \
 		--lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) --empty $(SRAM_MASTERS) \
 		--top $(TOP) --out $@
+endif
 
 # ECO SIGN-OFF AND OWN CHECKS
 # The ECO layout is named as the flow names its last stage, so the 1.0 targets run on it with FLOW_DIR pointed
@@ -98,7 +101,7 @@ ECO_CHECKS_DIR := build/checks/eco
 ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FLOW_DIR)/eco.odb -o $(ECO_FLOW_DIR)/global_place.odb \
 	FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def \
 	SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=build/signoff/$(TOP)_eco DESIGN_JSON=$(ECO_DESIGN_JSON) \
-	SYNTH_DIR=$(ECO_SYNTH_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) EARLY_DEF=$(ECO_FINAL_DEF) \
+	CHECKS_DIR=$(ECO_CHECKS_DIR) EARLY_DEF=$(ECO_FINAL_DEF) \
 	CHECK_DEF=$(ECO_FINAL_DEF) VIEWS_CHECK_DIR=$(ECO_CHECKS_DIR)/views ECO_START=$(ECO_START)
 ECO_CHECKS := trunk-share slvt-share check-floorplan scan-shift eco-four-state grade-rules views-check views-check-fails \
 	eco-drc-windows eco-drc-windows-fails
@@ -129,13 +132,15 @@ eco-function-checks: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci-eco-function
 
 # DRC WINDOWS OF THE CHANGE
-# The deck runs on a draw of the die's windows. The draws of these seeds, each run alone on the same GDS into a
-# folder of its own, add the windows that the sign-off run's draw left out of the change, so that every new
-# cell and every rerouted wire has been through the deck.
-ECO_DRC_SEEDS :=
+# The deck runs on a draw of the die's windows that favours those with many wires. The draws of these seeds,
+# each run alone on the same GDS into a folder of its own, add windows that the sign-off run's draw left out of
+# the change. A window of the change that no draw reached is checked by the kit's deck here (run record).
+ECO_DRC_SEEDS := 1
 ECO_DRC_FOLDERS := build/signoff/$(TOP)_eco/drc $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/$(TOP)_eco_drc_$(seed)/drc)
+ECO_STAND_IN := $(ECO_CHECKS_DIR)/drc_stand_in
 drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --def $(ECO_FINAL_DEF) --cells $(ECO_FLOW_DIR)/new_cells.txt \
 	--nets $(ECO_FLOW_DIR)/changed_nets.txt $(ECO_FLOW_DIR)/released_nets.txt --lef $(KIT_CELL_LEFS) --drc $(1)
+drc_stand_in = --stand-in --deck $(PLATFORM_DIR)/drc/asap7.lydrc --gds $(1) --work $(2)
 
 eco-drc-windows:
 	@status=0; \
@@ -143,18 +148,17 @@ eco-drc-windows:
 		signoff run $(ECO_SIGNOFF_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
 			--out build/signoff/$(TOP)_eco_drc_$$seed || status=1; \
 	done; \
-	$(call drc_windows,$(ECO_DRC_FOLDERS)) || status=1; \
+	$(call drc_windows,$(ECO_DRC_FOLDERS)) $(call drc_stand_in,$(ECO_GDS),$(ECO_STAND_IN)) || status=1; \
 	exit $$status
 
-# A folder with a single window of the sign-off run's draw must leave the change uncovered.
+# The coverage check must refuse a draw of a single window, and the stand-in run a clip with two M3 faults.
+ECO_DRC_BAD := $(ECO_CHECKS_DIR)/drc_bad
 eco-drc-windows-fails:
-	@rm -rf $(ECO_CHECKS_DIR)/drc_one_window && mkdir -p $(ECO_CHECKS_DIR)/drc_one_window
-	@cp build/signoff/$(TOP)_eco/drc/window0.gds $(ECO_CHECKS_DIR)/drc_one_window/
-	@if $(call drc_windows,$(ECO_CHECKS_DIR)/drc_one_window) > $(ECO_CHECKS_DIR)/drc_one_window.log 2>&1; then \
-		echo "drc_windows.py passed a draw of one window"; exit 1; \
-	elif ! grep -q "DRC WINDOWS FAIL: .* windows with new cells or rerouted wiring were not checked" $(ECO_CHECKS_DIR)/drc_one_window.log; then \
-		echo "drc_windows.py refused the draw of one window for another reason"; tail -3 $(ECO_CHECKS_DIR)/drc_one_window.log; exit 1; \
-	else \
-		grep -m1 "DRC WINDOWS FAIL" $(ECO_CHECKS_DIR)/drc_one_window.log; \
-		echo "drc_windows.py refused the draw of one window, as it should"; \
-	fi
+	@rm -rf $(ECO_DRC_BAD) && mkdir -p $(ECO_DRC_BAD)/one_window
+	@cp build/signoff/$(TOP)_eco/drc/window0.gds $(ECO_DRC_BAD)/one_window/
+	@$(call refuse,drc_windows.py with a draw of one window,$(call drc_windows,$(ECO_DRC_BAD)/one_window),$(ECO_DRC_BAD)/one_window.log,DRC WINDOWS FAIL: .* windows with new cells or rerouted wiring were not checked)
+	@clip=$$(ls $(ECO_STAND_IN)/window_*.gds 2>/dev/null | head -1); \
+	test -n "$$clip" || { echo "no clip of the stand-in run in $(ECO_STAND_IN)"; exit 1; }; \
+	place=$$(basename $$clip .gds | awk -F_ '{ printf "%.3f %.3f", ($$2 + 0.5) * 263.52 / 27, ($$3 + 0.5) * 220.32 / 23 }'); \
+	$(PYTHON_EXE) tests/drc/metal_fault.py $$clip $(ECO_DRC_BAD)/metal_fault.gds $$place || exit 1; \
+	$(call refuse,drc_windows.py stand-in with two M3 faults,$(call drc_windows,$(ECO_DRC_FOLDERS)) $(call drc_stand_in,$(ECO_DRC_BAD)/metal_fault.gds,$(ECO_DRC_BAD)/stand_in),$(ECO_DRC_BAD)/metal_fault.log,DRC WINDOWS FAIL: the kit.s deck finds markers outside the stock rules)

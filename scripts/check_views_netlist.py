@@ -51,10 +51,15 @@ def main():
         files, inputs = signed_off_layout(args.config, args.signoff_dir)
         synthesized = pathlib.Path(files["synth"]).resolve() if "synth" in files else None
 
-        # The netlist that the gate-level simulation and the netlist comparison of the routed design read.
+        # The netlist that the gate-level simulation and the netlist comparison of the routed design read. The
+        # frozen check of an ECO also reads the start layout's netlist, written under frozen/, which is not the
+        # block's.
+        start = (pathlib.Path(args.signoff_dir) / "frozen").resolve()
         read = {}
         for command in sorted(pathlib.Path(args.signoff_dir).rglob("*.cmd")):
             for path in re.findall(r'read_verilog\s+"([^"]+)"', command.read_text()):
+                if pathlib.Path(path).resolve().parent == start:
+                    continue
                 if pathlib.Path(path).resolve() != synthesized:
                     read.setdefault(str(pathlib.Path(path).resolve()), []).append(
                         str(command.relative_to(args.signoff_dir)))
