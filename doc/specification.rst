@@ -659,10 +659,14 @@ are the only exceptions, as new sinks of the tree. Its goals bound the change:
      - every 1.0 cell stays where it is
    * - ``nets_rerouted``
      - 64
-     - the 52 nets with a new or moved pin and the held nets that the router
-       must move to reach a new pin or to clear a short
+     - the nets with a new or moved pin and the held nets that the router
+       must move to reach a new pin or to clear a short, as the first routed
+       trial with held wires counted them (R18 has 50 and 8)
 
 The bench, coverage and mutants run on the patched RTL and testbench, the
 equivalence check against the resynthesized netlist, and the RTL check against
 the patched RTL. Every own check and view check of 1.0 runs on the ECO layout
-as well.
+as well. The DRC deck runs on a draw of windows, so ``make eco-drc-windows``
+adds the draw of a second seed and checks that the windows drawn hold every
+new cell and rerouted wire. A window that no draw reaches is checked there by
+the kit's deck, on a clip of the ECO's GDS.

@@ -346,14 +346,12 @@ and ``firm_kill_races_orders`` together.
 Results
 ~~~~~~~
 
-From the function checks on the working tree over commit 2bfeccd, after
-``make eco-sources``:
-``signoff run signoff/exposure_bank_eco.toml --only
-lock,design,bench,coverage -j 4 --out build/eco_function2``. The mutant
-scores come from the earlier run over commit 413895f, before
-``firm_kill_repair`` was added (the same command with ``mutants`` in
-``--only`` and ``--out build/eco_function``). We have not run the mutants
-again.
+From the ECO's whole sign-off run R18 on commit 0a0152f, with every case
+above including ``firm_kill_repair``:
+``signoff run signoff/exposure_bank_eco.toml -j 8 --record`` (ECO run
+record). Its coverage and mutant figures equal those of the function checks
+made while the cases were written, from the same mutant draw, and its bench
+took 2.8 s of RTL simulation.
 
 .. list-table::
    :header-rows: 1
@@ -370,15 +368,18 @@ again.
    * - bench
      - 9 runs pass in 2.9 s of RTL simulation, latency 7 cycles, 500.0 events
        per thousand cycles
-     - 9 runs pass in 2.4 s of RTL simulation, latency 7 cycles, 500.0 events
+     - 9 runs pass in 2.8 s of RTL simulation, latency 7 cycles, 500.0 events
        per thousand cycles
    * - coverage
      - 99.7% of lines and 99.1% of branches
      - 99.7% of lines (640 of 642) and 99.1% of branches (225 of 227)
    * - mutants
      - 27 of 30 caught, and 19 of 20 in control logic
-     - 27 of 30 caught, and 19 of 20 in control logic, without
-       ``firm_kill_repair``
+     - 27 of 30 caught, and 19 of 20 in control logic
+   * - gatesim
+     - 18 items pass
+     - 18 items pass: every run on the resynthesized netlist and on the ECO
+       layout's netlist
 
 The survivors on the patched RTL are the four of release 1.0, for the reasons
 given under Survivors and gaps:
@@ -410,6 +411,6 @@ failed at least two runs:
    * - ``KILL_ALL`` written at 0x0211
      - ``workload``, ``regport``, ``reset_core``, ``reset_reg``
 
-For release 1.1 we have not run the testbench on the patched synthesized and
-routed netlists (gatesim), which need the ECO layout, nor any check beyond
-the function group.
+The four-state reset simulation runs on the patched RTL and on the ECO
+layout's netlist, whose patch was written by hand (``make eco-four-state``),
+and passed on R18's layout.

@@ -173,6 +173,42 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 48,088
      - 6,738 um2
 
+   * - R16
+     - release 1.1 ECO on R15's database, changed nets routed by the flow's incremental route
+     - ECO 1.1
+     - +47.0 ps
+     - 0
+     - +9.0 ps
+     - not reported
+     - 0
+     - 48,108
+     - 6,740 um2
+   * - R17
+     - R16 with every other wire held as special wiring
+     - ECO 1.1
+     - +46.7 ps
+     - 0
+     - +9.2 ps
+     - not reported
+     - 0
+     - 48,108
+     - 6,740 um2
+   * - R18
+     - R17 with repair kept to the patch's nets, after the gate-level pass
+     - ECO 1.1
+     - +46.8 ps
+     - 0
+     - +9.2 ps
+     - not reported
+     - 0
+     - 48,109
+     - 6,740 um2
+
+R16 to R18 start from R15's routed database and run the release 1.1 patch stages (``make eco-layout``).
+Their global routes are incremental or cover the changed nets alone, and report no overflow. The ECO run
+record gives their sign-off results, and R18's whole sign-off run recorded the ECO configuration's
+figures into ``signoff.csv``.
+
 R1's ECO timed its routed design without wires, because the extraction never reached the timer.
 R1's cell area was not printed by the flow of that time, and its log was not kept, so it cannot be given.
 R5's clock tree stage ended at -116.8 ps, which the route stage repaired. R1 to R7 ran the RTL with
@@ -200,6 +236,7 @@ Each run that decided something has a record in this folder:
 - The whole sign-off run (R11, R12)
 - Hold at every corner (R12, R13)
 - The release run (R15)
+- Release 1.1 ECO: firm-wide kill (R16, R17, R18)
 
 Cells by stage
 --------------
