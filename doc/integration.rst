@@ -9,6 +9,30 @@ run is named. R15 rebuilt commit ff97ae7 from a clean clone with
 ``make signoff`` and passed the whole sign-off run with the release bars,
 every own check and every view check. Its layout is that of R14.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the firm-wide kill register ``KILL_ALL`` at 0x0210 (Exposure
+bank interface, Firm-wide kill). Software written for 1.0 must not write
+0x0210, which was an unmapped address in 1.0. The block was changed by a
+functional ECO on the routed 1.0 layout, and its sign-off holds pins, pin
+order, outline, the place of every 1.0 cell and the clock tree to 1.0's, with
+the new flop and its clock gate as the only new sinks. What the chip team
+takes from 1.0 therefore still holds for 1.1: the outline and pins, the
+supply grid and feed points, the clock insertion delay, the port budgets and
+the derates. The differences are:
+
+* 21 cells more (48,109 placed), among them one register (7,480), and 58
+  nets routed again, all inside the block
+* scan chain 4 holds 492 flops and no longer inverts (Scan and test)
+* the views, written by ``make eco-build`` to ``build/eco/views`` from the
+  ECO layout, with the same files as below
+
+The view checks of R19 passed on the views of release 1.1.
+Figures in the rest of these notes are 1.0's from R15 unless 1.1 is named.
+The ECO's own sign-off moved setup by 0.2 ps and FF hold by 0.3 ps against
+R15 (ECO run record).
+
 Hand-off views
 --------------
 
@@ -314,7 +338,8 @@ both setup and hold at the parent came out optimistic.
 We timed each model in a parent that holds the block alone, with every port
 wired to a parent port, driven and loaded as above, clocked at the block's
 periods and derated as above. The routed block was timed from the hand-off
-netlist, SPEF and constraints against the same port delays. Both count the
+netlist and SPEF, with the block's own constraints, against the same port
+delays. Both count the
 budgets from the block's mean clock arrival as the block session measured it
 (``clk`` 280.9 ps at SS and 168.0 ps at FF, ``reg_clk`` 131.1 ps and 75.8 ps).
 The table comes from the view check of R15 and gives the worst slack and the
@@ -746,6 +771,11 @@ are the only flops outside the chains. In R15, chains 2, 3, 4, 7, 9, 12 and 14
 shift out the complement of what was shifted in, since an odd number of
 inversions lies along them. The stitch can change this with any new layout,
 so test patterns must come from the handed-off netlist.
+
+In release 1.1 ``u_reg_map.kill_all_q`` sits in chain 4 between
+``u_reg_port.core_addr_q[10]`` and ``u_reg_port.core_addr_q[12]``. Chain 4
+then holds 492 flops and shifts out what was shifted in, and every other chain
+is as in 1.0 (``make scan-shift`` on the ECO netlist).
 
 Estimates
 ---------

@@ -294,8 +294,8 @@ Most buffers come from the slew repair after global placement, which buffered 7,
 ``NUM_RULES`` 12 RTL) cut those buffers from 10,016 to 8,655 but added 2,100 cells in synthesis, so
 the flow keeps the full cell set.
 
-The layout picture ``layout.png`` is drawn by ``make layout-picture`` from R15's final DEF, with layers
-M3 to M7 shown.
+The layout picture ``layout.png`` is drawn by ``make layout-picture FLOW_DIR=build/eco/flow`` from the
+final DEF of the release 1.1 ECO, which R18 and R19 built alike, with layers M3 to M7 shown.
 
 Hand-off views
 --------------
