@@ -1,7 +1,117 @@
-Release run
-===========
+Release runs
+============
 
-Run R15 is the release run of the block. It was made on a clean clone of commit ff97ae7 with an empty
+Release 1.1 (R19)
+-----------------
+
+Run R19 is the release run of release 1.1. It was made on a clean clone of commit 4274d71 with an empty
+``build/`` folder, by one command at the pinned 8 threads::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+That rebuilt release 1.0 from synthesis to its views and ran its whole sign-off with the release bars, its own
+checks and its view checks, then made the patched copy, its synthesis and the ECO stages on the routed 1.0
+database, and ran the ECO's whole sign-off with the release bars, every own check and view check on the ECO
+layout and the DRC window coverage of the change. It took 84.7 minutes and exited 0.
+
+Release 1.0, rebuilt
+~~~~~~~~~~~~~~~~~~~~
+
+The synthesized netlist and the final DEF of R19's release 1.0 equal R15's byte for byte::
+
+    c684f97a50de132eb757658f2f09393c0a2272fc93eb8caf2ba87a312e312a26  synth/exposure_bank.v (R15 and R19)
+    7d771dda9440b559fcb91e1c7ed01062f351a7382cdf77a7b520ca1d09728f54  flow/final.def (R15 and R19)
+
+Its sign-off gave ``SIGNOFF PASS exposure_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`` with the record check passing against ``signoff.csv``, and every own check and view check passed.
+Its LEF, netlist, Liberty and SPEF views equal R15's. The constraints are now handed off as six standalone
+files, one for each mode and corner, in place of R15's copy of the source file.
+
+Release 1.1, the ECO
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO stages rebuilt R18's layout: the final DEF of R19's ECO equals R18's
+(``ab57c198...4db8812``), and the flow's own report read +46.8 ps setup and +9.2 ps hold as in R18. The
+ECO's sign-off, with the release bars, compared its figures with the record made from R18::
+
+    PASS  frozen       6 of 6 items passed, 184 s
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  equiv        6 of 6 items passed, 433 s
+    PASS  drc          3 of 3 items passed, 1170 s
+            note: the deck ran on 125 of the die's 621 windows; --seed draws others
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS exposure_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack, func SS
+     - +60.2 ps
+     - +60.0 ps
+   * - hold slack, SS, TT, FF
+     - +18.6, +10.1, +9.0 ps
+     - +18.6, +10.1, +8.7 ps
+   * - placed cells, registers
+     - 48,088, 7,479
+     - 48,109, 7,480
+   * - cells added, removed, moved, resized
+     - 
+     - 21, 0, 0, 0
+   * - nets rerouted
+     - 
+     - 58
+   * - power at SS, static IR drop
+     - 42.96 mW, 1.37%
+     - 43.08 mW, 1.37%
+   * - coverage, mutants
+     - 99.7%, 99.1%; 27 of 30, 19 of 20
+     - 99.7%, 99.1%; 27 of 30, 19 of 20
+
+Every own check passed on the ECO layout (trunk share 99.6% on both clocks, SLVT 7.1%, the floorplan with
+chain 4 at 492 flops, scan shift, four-state on the patched RTL and the ECO netlist, grade rules), and every
+view check passed on the ECO's views, each refusing its bad inputs.
+The DRC window coverage of the change repeated R18's: the sign-off draw and seed 1's reached 18 of the 19
+windows that hold a new cell or a rerouted wire, and the kit's deck, run on a clip of the last one, found
+nothing outside the stock rules::
+
+    windows: 19 needed by 21 new cells and 58 rerouted nets, 18 covered
+    not covered: window (8, 14) at x 78.08, y 134.11 with net net84025
+    stand-in: window (8, 14) checked by the kit's deck on .../drc_stand_in/window_8_14.gds: 318 markers in the window, 0 outside the stock rules
+    DRC WINDOWS PASS: 18 windows of the change checked in the sign-off draws, 1 by the kit's deck here, since no draw reached them
+
+The views of release 1.1, from ``build/eco/views``::
+
+    commit 4274d71da457c0c3e50cf776bf71acd8478229f1
+    fb3ad560ed55b117d9dc6b9a37c2e8ba0e3afe2ae00756bda1fb5e602bbe7c97  exposure_bank.gds
+    738c7d28719533a76e28036f157d12f4cdbbc4321ca31f30127c4e58e2c69398  exposure_bank.lef
+    5062924dcda10a8326abd8ec18f4c5cb0eadc2ee31bae0c1aa01068679a0b067  exposure_bank.v
+    714bc8ff0f5b12a7d22f2966f3da78414381d3ca8edd4f17df5cbb6387286ee6  exposure_bank_func_slow.sdc
+    e05daecc6fe29a14a75060aa9a23c8521347ab74ba32e419325d16dbe971fe20  exposure_bank_func_typical.sdc
+    3e216b023d55674911fb04e4782d0d211a89f7742874c06e65385537e1872099  exposure_bank_func_fast.sdc
+    462954fb25ba8df408d8d1d613e42dda3170df73ecbeeefa372e05c297d0ce49  exposure_bank_shift_slow.sdc
+    097d6ae8f33757e9576e9dc9473ea15cd5f0a234144b1d00d7c4a826ad415e2e  exposure_bank_shift_typical.sdc
+    6719bc07bad53f7287231a8cbdcc76c659a351915ef6e22f6b64e46823676eca  exposure_bank_shift_fast.sdc
+    7857c0091a14329288470281b93340a26206bf9d177a69b2479102b9752b1065  exposure_bank_slow.lib
+    e43cc1a82dc5060f8f08c74499bf8caedf23ce7881fb15851b1c01ea641097de  exposure_bank_slow.spef
+    84c3331d5fad732b8ab080ed5f753244bf96d6d7ca8c8c7eb7df5a4fd162619a  exposure_bank_fast.lib
+    110b34b10454665228d7be3c0617e0584ce221d3192b1d60c6760ae6f6b82b7e  exposure_bank_fast.spef
+
+The ECO's abstract has 1.0's pins and outline (``make views-lef``). It lists the supply pins first, because
+the ECO's last stage reads its layout from DEF, and a few obstruction rectangles follow the rerouted wires.
+The standalone constraints count the port budgets from the register nearest the mean clock arrival of the
+ECO layout. At func SS that is ``u_exposure_core.u_update.g_margin[9].g_limit.g_increment.margin_q[1]`` on
+``clk``, in place of 1.0's ``u_table_access.slot_stage[28]``, since the new flop moved the mean, and
+``u_reg_port.reg_rdata_q[22]`` on ``reg_clk`` as in 1.0. The view check holds each file to the block's own
+constraints on the ECO layout.
+
+
+Release 1.0 (R15)
+-----------------
+
+Run R15 is the release run of release 1.0. It was made on a clean clone of commit ff97ae7 with an empty
 ``build/`` folder, by one command at the pinned 8 threads::
 
     make signoff SIGNOFF_FLAGS=--release
@@ -11,7 +121,7 @@ release bars, then every own check and every view check with its bad inputs. It 
 exited 0.
 
 Rebuilt layout
---------------
+~~~~~~~~~~~~~~
 
 The final DEF of R15 is byte for byte the one of R14, which was built in the working tree from the same RTL
 and flow, so the rebuild repeats exactly. It does not equal R12's layout, because the flow now repairs hold
@@ -43,7 +153,7 @@ at the typical corner (R13) and the RTL has the ``INJECT`` fix (R14), which synt
      - +18.6, +10.1, +9.0 ps
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -59,7 +169,7 @@ The record check compared the run with ``signoff.csv`` as recorded from R14 and 
 The run was made with ``--release``, and no pending row stands.
 
 Own checks and view checks
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -84,7 +194,7 @@ constraints without the SRAM derate and the timer's own written constraints, whi
 reasons.
 
 Views
------
+~~~~~
 
 ``make views`` wrote this manifest with the views of R15::
 
@@ -103,7 +213,7 @@ bytes, and KLayout's layout comparison finds the two layouts equal. The ten SRAM
 the GDS, since the kit has no layout for them.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * DRC ran on 125 of the die's 621 windows, as the sign-off command draws them.
 * Paths through the SRAMs, their power and the IR drop rest on typical-only macro views, derated in place of
