@@ -9,71 +9,104 @@ It is one flat ASAP7 block with ten SRAM macros, closed under the long-life
 grade's rules (an extra 6% late derate for aging, 100 ps data and 60 ps clock
 transitions, the clock trunk on M6 and M7).
 
-![Routed layout](runs/layout.png)
+![Routed layout of release 1.1, the ECO layout of R19](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit ff97ae7 (tag `v1.0`). Its release run R15 rebuilt
-everything from a clean clone with `make signoff SIGNOFF_FLAGS=--release`:
-synthesis, layout, GDS and the hand-off views, then the whole sign-off with
-the release bars (SIGNOFF PASS, 29 checks passed, the record check among
-them), every own check and every view check. The hand-off set of that run is
-the GDS, the LEF abstract, the routed netlist, the constraints by mode with the
-grade rules, and Liberty and SPEF for the slow and fast corners. The
-[record of the release run](runs/release.rst) lists the views with their
-checksums, and [doc/integration.rst](doc/integration.rst) tells a chip team how
-to place and time the block.
+Release 1.1 adds the firm-wide kill register `KILL_ALL` (0x0210), which
+rejects every new order of every account with reason 20 while it is set. It
+was made as a functional ECO on the routed database of release 1.0, as a chip
+team makes a late change after sign-off. The released RTL and testbench stay
+as they were, and each change is a patch under `eco/` that make applies to a
+copy under `build/eco`. A hand-written gate-level patch of 16 cells takes the
+change into the 1.0 layout, no 1.0 cell moves, and only the changed nets are
+routed, with every other wire held. The
+[specification](doc/specification.rst) (Release 1.1: firm-wide kill by ECO)
+says how, and the [ECO run record](runs/eco_kill_all.rst) gives its runs.
+
+Release 1.1 is commit 4274d71 (tag `v1.1`). Its release run R19 rebuilt
+both releases from a clean clone with `make signoff SIGNOFF_FLAGS=--release`:
+release 1.0 through its sign-off, unchanged, and then the ECO through its own
+sign-off, with every own check and view check on each. The hand-off views of
+release 1.1 are the ECO's, in `build/eco/views`. The
+[record of the release run](runs/release.rst) lists them with their
+checksums, and [doc/integration.rst](doc/integration.rst) tells a chip team
+how to place and time the block.
+
+Release 1.0 is commit ff97ae7 (tag `v1.0`, release run R15) and stays
+buildable from this tree: `make eco` builds its layout into `build/flow`
+exactly as before (R19's synthesized netlist and final DEF have R15's
+checksums), and `make views` writes its views into `build/views`, now with
+the standalone constraints of release 1.1's hand-off.
 
 ## Targets and results
 
-Figures are from run R15 on commit ff97ae7. Timing is at SS, 0.63 V, 100 C
-with 5% variation and the 6% aging derate, and hold also at TT and FF.
+Figures are from the release run R19 on commit 4274d71, for the ECO
+layout of release 1.1 and for release 1.0 beside it. Timing is at SS, 0.63 V,
+100 C with 5% variation and the 6% aging derate, and hold also at TT and FF.
 
-| target | limit | measured |
-|---|---|---|
-| core clock | 805.66 MHz (1.2412 ns) | met, setup slack +60.2 ps at SS |
-| hold | 0 ps or more, 8 ps uncertainty; the flow repairs to 6 ps | +18.6 ps (SS), +10.1 ps (TT), +9.0 ps (FF) |
-| setup uncertainty | 37 ps | 37 ps in the constraints |
-| port budgets | event in 500 ps, verdict out 560 ps, register port 5 ns | met in both modes, and at a parent from the Liberty models (`make views-liberty`) |
-| transition | 100 ps data, 60 ps clock | met; 31.5 ps at clock pins |
-| aging derate | 11% late on cells, 16% on SRAMs at SS | in force, also in the handed-off constraints (`make grade-rules`, `make views-sdc`) |
-| latency | 12 cycles at most | 7 cycles, every event |
-| throughput | 500 events per 1,000 cycles | 500.0 (403 million events per second) |
-| SLVT share | 28% of cells at most | 7.1% (`make slvt-share`) |
-| clock trunk on M6 and M7 | 90% at least | 99.6% `clk`, 99.6% `reg_clk` (`make trunk-share`) |
-| static IR drop | 2% per rail | 1.37% (8.6 mV) |
-| placed instances | about 50,000 | 48,088 at 16 rules |
-| outline | die area 58,600 um2 at most; 52% starting utilization at an aspect of 1.2 | 58,058.7 um2 (263.52 x 220.32 um); 52.5% at 1.2 |
-| routing layers | signals on M1 to M7, power on M8 and M9 | met (`make check-floorplan`) |
-| monitor keep-out | 30 x 30 um south-east, nothing on M1 to M7 | met (`make check-floorplan`, `make views-lef`) |
-| scan | 16 chains of 1,000 flops at most | 15 of 490 or 491 on `clk`, 1 of 118 on `reg_clk` (`make scan-shift`) |
-| DRC, LVS | no error beyond a stock block's | pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 |
-| power | none set | 42.96 mW at SS |
+| target | limit | release 1.1 (ECO) | release 1.0 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS under the release bars | PASS, 30 checks | PASS, 29 checks |
+| core clock | 805.66 MHz (1.2412 ns) | setup slack +60.0 ps at SS | +60.2 ps |
+| hold | 0 ps or more, 8 ps uncertainty; the flow repairs to 6 ps | +18.6 (SS), +10.1 (TT), +8.7 (FF) ps | +18.6, +10.1, +9.0 ps |
+| setup uncertainty | 37 ps | 37 ps in the constraints | same |
+| port budgets | event in 500 ps, verdict out 560 ps, register port 5 ns | met in both modes, and at a parent from the Liberty models (`make views-liberty`) | same |
+| transition | 100 ps data, 60 ps clock | met; worst data 96.7 ps, 31.5 ps at clock pins | same |
+| aging derate | 11% late on cells, 16% on SRAMs at SS | in force, also in the standalone hand-off constraints (`make grade-rules`, `make views-sdc`) | same |
+| latency | 12 cycles at most | 7 cycles, every event | 7 |
+| throughput | 500 events per 1,000 cycles | 500.0 (403 million events per second) | 500.0 |
+| SLVT share | 28% of cells at most | 7.1% (`make slvt-share`) | 7.1% |
+| clock trunk on M6 and M7 | 90% at least | 99.6% `clk`, 99.6% `reg_clk` (`make trunk-share`) | same |
+| static IR drop | 2% per rail | 1.37% (8.6 mV) | 1.37% |
+| placed instances | about 50,000 | 48,109 | 48,088 |
+| outline | die area 58,600 um2 at most; 52% starting utilization at an aspect of 1.2 | 58,058.7 um2 (263.52 x 220.32 um), unchanged | same |
+| routing layers | signals on M1 to M7, power on M8 and M9 | met (`make check-floorplan`) | met |
+| monitor keep-out | 30 x 30 um south-east, nothing on M1 to M7 | met (`make check-floorplan`, `make views-lef`) | met |
+| scan | 16 chains of 1,000 flops at most | 15 of 490 to 492 on `clk`, 1 of 118 on `reg_clk` (`make scan-shift`) | 490 or 491, 118 |
+| DRC, LVS | no error beyond a stock block's | pass | pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | same |
+| ECO bounds | cells added at most 24, none removed or moved, at most 64 nets rerouted | 21 added, 0 removed, 0 moved, 58 rerouted | not applicable |
+| power | none set | 43.08 mW at SS | 42.96 mW |
 
 
 ## Status
 
-The block is signed off and released: R15 gave SIGNOFF PASS under the release
-bars with no pending row, and every own check and view check passed. The RTL
-was frozen at commit a26e285 and has changed once since, at commit 22f072c,
-for a failing test (a write to `INJECT` could lose its armed bit). The later
-commits after ff97ae7 change documents only.
+Both releases are signed off: the release run gave SIGNOFF PASS for 1.0 and
+for the ECO under the release bars with no pending row, and every own check
+and view check passed on each. The RTL of 1.0 was frozen at commit a26e285
+and changed once, at commit 22f072c, for a failing test. Release 1.1 changes
+it only through `eco/rtl.patch`. The commits after 4274d71 change documents
+only.
 
 Open, and not part of sign-off:
 
 - Paths through the SRAMs, their power and the IR drop rest on the macros'
   typical-only views, derated in place of corner views, so those figures are
   estimates.
-- DRC ran on 125 of the die's 621 windows, as the sign-off command draws them.
+- Sign-off adds the locked macro power estimate (15.8 mW) on top of the
+  SRAMs' own Liberty power, so the power figure holds the macros twice if the
+  estimate was meant as their whole power; the integration notes give the
+  breakdown from the power report.
+- DRC ran on 125 of the die's 621 windows in each sign-off run, as the
+  sign-off command draws them. Of the 19 windows that hold a new cell or a
+  rerouted wire of the ECO, the sign-off draw and a second draw (seed 1)
+  reach 18. tool: the draw favours windows with many wires, and the last one,
+  (8, 14), holds only a stretch of one rerouted M5 and M6 wire, so neither
+  the sign-off draw nor those of seeds 1 and 2 (13 minutes each) reached
+  it. The kit's deck, run by `make eco-drc-windows` on a clip of that window,
+  stands in for it and finds nothing outside the stock rules. The other windows of the ECO layout
+  hold 1.0's wiring unchanged.
 - The Liberty models' clock-to-output arcs carry no derate, so a parent must
   derate the models as it derates its own cells; the integration notes say
-  how. The handed-off constraints source the sign-off command's SDC helper
-  for the port budgets, so a parent that reads them needs that helper.
+  how.
 - The testbench does not reach counter saturation at 2^32, and three mutants
-  survive (an SRAM enabled while idle or in reset, which no port shows, and a
-  counter clock gate held open); [doc/verification.rst](doc/verification.rst)
-  gives the reasons.
+  survive in each release (an SRAM enabled while idle or in reset, which no
+  port shows, and a counter clock gate held open);
+  [doc/verification.rst](doc/verification.rst) gives the reasons.
+- The gate-level pass over the release 1.1 patch was made on the first routed
+  trial, not before the patch was written. Its findings and fixes are in
+  [doc/design_review.rst](doc/design_review.rst).
 
 
 ## Using the repository
@@ -83,11 +116,13 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's self-test, the sign-off command's function checks (lock,
-design, bench, coverage and mutants), the flow through global placement with
+design, bench, coverage and mutants) of release 1.0 and of the release 1.1
+ECO on its patched copy, the flow through global placement with
 its checks of constraints, macros and supplies, the equivalence of the placed
 netlist with the RTL, the early sign-off on the placed design, and the
 floorplan, four-state, grade-rule, scan shift, trunk-share and SLVT-share
-checks, each own check also on its bad input. It takes about seven minutes.
+checks, each own check also on its bad input. It took 9.5 minutes on a clean
+clone of commit 605ed75 with an empty HOME ("ci: 13 passed, 0 failed").
 The view checks need a routed layout and a whole sign-off run, so they run in
 `make signoff` rather than in CI.
 
@@ -97,7 +132,9 @@ Other targets:
 |---|---|
 | `make synth`, `make place`, `make route`, `make eco` | the flow up to that stage, each stage saved under `build/flow` |
 | `make gds`, `make views` | the GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off, the own checks and the view checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | release 1.0 from a clean checkout to GDS and the views, its whole sign-off, own checks and view checks, then the same for the release 1.1 ECO (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-build` | the patched copy and its cases, its synthesis, the ECO stages on the routed 1.0 database, and all of them with the GDS and views, under `build/eco` |
+| `make eco-signoff` | the ECO's sign-off and every own and view check on the ECO layout, with the DRC window coverage (`make eco-drc-windows`) |
 | `make views-check`, `make views-check-fails` | read the hand-off views back, and show each check refusing a broken copy |
 | `make scan-shift`, `make four-state`, `make grade-rules` | own checks that the sign-off command does not make |
 | `make trunk-share`, `make slvt-share`, `make check-floorplan` | own layout checks |
