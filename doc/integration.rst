@@ -31,7 +31,8 @@ the derates. The differences are:
 The view checks of R19 passed on the views of release 1.1.
 Figures in the rest of these notes are 1.0's from R15 unless 1.1 is named.
 The ECO's own sign-off moved setup by 0.2 ps and FF hold by 0.3 ps against
-R15 (ECO run record).
+R15, and its power at SS is 43.08 mW, 0.13 mW above R15's, with the same
+macro estimate added (ECO run record).
 
 Hand-off views
 --------------
