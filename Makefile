@@ -1,4 +1,17 @@
 TOP := exposure_bank
+
+# GRADES
+# Without GRADE, make builds the 805.66 MHz grade of releases 1.0 and 1.1. GRADE=28g builds the 876.56 MHz
+# grade in build/28g, with its settings on top of the common ones.
+GRADE ?=
+GRADE_FILES :=
+SYNTH_PREREQ :=
+ifneq ($(GRADE),)
+include grades/$(GRADE)/grade.mk
+else
+unexport CORE_PERIOD_PS FLOW_GRADE_SETTINGS
+endif
+
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SDC := constraints/$(TOP).sdc
@@ -17,7 +30,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 
-FLOW_COMMON := flow/lib.tcl flow/settings.tcl flow/kit.mk $(SDC) $(PNR_HOOKS)
+FLOW_COMMON := flow/lib.tcl flow/settings.tcl flow/kit.mk $(SDC) $(PNR_HOOKS) $(GRADE_FILES)
 
 export FLOW_DIR
 export FLOW_THREADS := $(THREADS)
@@ -35,9 +48,9 @@ all: place
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/stamps/synth.sha: FORCE
+$(SYNTH_DIR)/stamps/synth.sha: $(SYNTH_PREREQ) FORCE
 	@test -f $(DESIGN_JSON) || { echo "no $(DESIGN_JSON)"; exit 1; }
-	@$(PYTHON) scripts/stamp.py $@ $(DESIGN_JSON) $(RTL_FILES) $(SDC) flow/kit.mk $(TOOL_FILES)
+	@$(PYTHON) scripts/stamp.py $@ $(DESIGN_JSON) $(RTL_FILES) $(SDC) flow/kit.mk $(TOOL_FILES) $(GRADE_FILES)
 
 $(NETLIST): $(SYNTH_DIR)/stamps/synth.sha
 	@mkdir -p $(SYNTH_DIR)
@@ -239,19 +252,37 @@ layout-picture: $(FLOW_DIR)/eco.odb
 
 # SIGN-OFF
 # Release 1.0 from a clean checkout to GDS and the views, its sign-off and the project's own checks, then the
-# release 1.1 ECO on the routed 1.0 database with its own (eco/eco.mk). Each step runs even when an earlier one
-# failed, and the target fails if any did. SIGNOFF_FLAGS=--release applies the release bars to both.
+# release 1.1 ECO on the routed 1.0 database with its own (eco/eco.mk), then each faster grade from synthesis
+# with its own. Each step runs even when an earlier one failed, and the target fails if any did.
+# SIGNOFF_FLAGS=--release applies the release bars to all, unless GRADE_SIGNOFF_FLAGS says otherwise for the
+# faster grades.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+GRADES := 28g
+OWN_CHECKS := trunk-share slvt-share check-floorplan scan-shift four-state grade-rules views-check views-check-fails
+
+.PHONY: layout-signoff
 signoff:
+	status=0; \
+	$(MAKE) layout-signoff || status=1; \
+	$(MAKE) eco-signoff || { echo "the ECO's sign-off failed"; status=1; }; \
+	for grade in $(GRADES); do \
+		$(MAKE) GRADE=$$grade SIGNOFF_FLAGS="$(GRADE_SIGNOFF_FLAGS)" layout-signoff || \
+			{ echo "the sign-off of grade $$grade failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# One grade's layout and views, its sign-off and own checks.
+layout-signoff: $(SYNTH_PREREQ)
+	$(if $(GRADE),$(MAKE) eco-sources)
 	$(MAKE) eco
 	$(MAKE) gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in trunk-share slvt-share check-floorplan scan-shift four-state grade-rules views-check views-check-fails; do \
+	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; \
-	$(MAKE) eco-signoff || { echo "the ECO's sign-off failed"; status=1; }; \
 	exit $$status
 
 clean-flow:

@@ -20,9 +20,13 @@ if {$sdc_role ni {slow typical fast}} {
     error "exposure_bank.sdc: unknown corner role $sdc_role"
 }
 
+# The core period is the grade's. The 876.56 MHz grade sets CORE_PERIOD_PS in its configuration and build.
 set core_period 1241.2
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
 set reg_period 10000.0
-set crossing_bound 1241.2
+set crossing_bound $core_period
 if {$sdc_mode eq "shift"} {
     set core_period 10000.0
 }

@@ -6,7 +6,8 @@ ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN_JSON := eco/design.json
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(RTL_FILES) tb/exposure_bank_tb.sv model/exposure_model.py model/generate_cases.py
+ECO_BASE_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_SOURCES := $(ECO_BASE_FILES) tb/exposure_bank_tb.sv model/exposure_model.py model/generate_cases.py
 
 .PHONY: eco-src eco-synth eco-sources
 

@@ -98,3 +98,9 @@ set eco_setup_margin 5
 # which moved port hold slacks by up to 1 ps on R12. One more ps keeps 5 ps at every sign-off corner.
 set eco_hold_margin 6
 set eco_slew_margin 5
+
+# GRADE
+# A faster grade changes some of the values above in a file of its own.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -34,10 +34,12 @@ scan-shift-fails:
 	done
 
 # FOUR-STATE RESET
+FOUR_STATE_NETLIST ?= $(NETLIST)
+
 four-state:
 	$(need_simulator)
-	$(PYTHON) scripts/four_state.py --simulator '$(run_sim)' --gate-simulator '$(run_gate_sim)' --netlist $(NETLIST) \
-		--out $(CHECKS_DIR)/four_state
+	$(PYTHON) scripts/four_state.py --design $(DESIGN_JSON) --simulator '$(run_sim)' --gate-simulator '$(run_gate_sim)' \
+		--netlist $(FOUR_STATE_NETLIST) --out $(CHECKS_DIR)/four_state
 
 four-state-fails:
 	$(need_simulator)

@@ -1,10 +1,10 @@
-.PHONY: ci model-self-test function-checks
+.PHONY: ci model-self-test function-checks grade-ci-flow
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the last line counts them, and any failure fails the run.
 CI_JOBS ?= 8
 CI_STEPS := model-self-test function-checks eco-function-checks ci-flow check-floorplan-fails four-state four-state-fails \
-	grade-rules grade-rules-fails scan-shift scan-shift-fails trunk-share-fails slvt-share-fails
+	grade-rules grade-rules-fails scan-shift scan-shift-fails trunk-share-fails slvt-share-fails grade-ci-flow
 
 model-self-test:
 	$(PYTHON) model/exposure_model.py
@@ -27,3 +27,7 @@ ci:
 	test -z "$$failures" || echo "failed steps:$$failures"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The 876.56 MHz grade through global placement, with its equivalence and early sign-off.
+grade-ci-flow:
+	$(MAKE) --no-print-directory GRADE=28g ci-flow

@@ -1,0 +1,16 @@
+# THE 876.56 MHZ GRADE
+# Release 1.1's function from the ECO's patched sources, built from synthesis on in a folder of its own.
+GRADE_DIR := build/28g
+DESIGN_JSON := grades/28g/design.json
+SIGNOFF_CONFIG := signoff/$(TOP)_28g.toml
+SYNTH_DIR := $(GRADE_DIR)/synth
+FLOW_DIR := $(GRADE_DIR)/flow
+VIEWS_DIR := $(GRADE_DIR)/views
+CHECKS_DIR := build/checks/28g
+SIGNOFF_OUT := build/signoff/$(TOP)_28g
+SYNTH_PREREQ := build/eco/src/done
+FOUR_STATE_NETLIST = $(FLOW_DIR)/eco.v
+GRADE_FILES := grades/28g/grade.mk grades/28g/settings.tcl
+
+export CORE_PERIOD_PS := 1140.8
+export FLOW_GRADE_SETTINGS := grades/28g/settings.tcl

@@ -1,0 +1,2 @@
+# PLACEMENT
+set setup_margin 20
