@@ -19,6 +19,7 @@ global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -dens
 # Every port that switches gets a buffer of its own, so that the inside sees one load and one driver. scan_en,
 # the resets and the other wide nets get their trees here, so that this netlist times sensibly.
 estimate_parasitics -placement
+flow::report_step buffer_ports before
 buffer_ports -inputs -outputs
 flow::repair_design $slew_margin $cap_margin
 

@@ -64,6 +64,7 @@ proc flow::hook {name args} {
 # analysis of the test ports is lifted while the design rules are repaired, and the constraints are read again
 # after, because otherwise the nets behind test_mode keep unrepaired edges of up to 120 ps.
 proc flow::repair_design {slew_margin cap_margin} {
+    flow::report_step repair_design before
     set modes [expr {[llength $::flow::corners] > 1 ? $::flow::corners : {}}]
     foreach mode $modes {
         set_mode $mode
@@ -74,24 +75,54 @@ proc flow::repair_design {slew_margin cap_margin} {
     }
     ::repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     flow::read_constraints
+    flow::report_step repair_design after
 }
 
 proc flow::repair_placement {margin} {
+    flow::report_step repair_setup before
     if {![flow::hook repair_placement $margin]} {
         repair_timing -setup -setup_margin $margin
     }
+    flow::report_step repair_setup after
 }
 
 proc flow::repair_setup {margin} {
+    flow::report_step repair_setup before
     if {![flow::hook repair_setup $margin]} {
         repair_timing -setup -setup_margin $margin
     }
+    flow::report_step repair_setup after
 }
 
 proc flow::repair_hold {margin} {
+    flow::report_step repair_hold before
     if {![flow::hook repair_hold $margin]} {
         repair_timing -hold -hold_margin $margin
     }
+    flow::report_step repair_hold after
+}
+
+# Slack, buffers and SLVT share around each repair step, for the run records.
+proc flow::report_step {step when} {
+    set buffers 0
+    set slvt 0
+    set placed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [$master isFiller] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+            continue
+        }
+        incr placed
+        if {[regexp {^(BUF|HB)} $name]} {
+            incr buffers
+        }
+        if {[string match *_SL $name]} {
+            incr slvt
+        }
+    }
+    puts [format "step: %s %s %s: worst setup slack %.1f ps, worst hold slack %.1f ps, %d buffers, SLVT %.1f%%" \
+        $::flow::stage $step $when [sta::worst_slack -max] [sta::worst_slack -min] $buffers [expr {100.0 * $slvt / $placed}]]
 }
 
 proc flow::layers {} {
