@@ -6,6 +6,7 @@ TOP := exposure_bank
 GRADE ?=
 GRADE_FILES :=
 SYNTH_PREREQ :=
+GRADE_FLOORPLAN_INPUTS :=
 ifneq ($(GRADE),)
 include grades/$(GRADE)/grade.mk
 else
@@ -67,7 +68,7 @@ cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 
-STAGE_INPUTS_floorplan := $(NETLIST) flow/floorplan.tcl flow/power_grid.tcl flow/scan.tcl
+STAGE_INPUTS_floorplan := $(NETLIST) flow/floorplan.tcl flow/power_grid.tcl flow/scan.tcl $(GRADE_FLOORPLAN_INPUTS)
 STAGE_INPUTS_global_place := $(FLOW_DIR)/floorplan.odb flow/global_place.tcl flow/scan.tcl
 STAGE_INPUTS_place := $(FLOW_DIR)/global_place.odb flow/place.tcl
 STAGE_INPUTS_cts := $(FLOW_DIR)/place.odb flow/cts.tcl

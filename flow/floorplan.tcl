@@ -146,8 +146,13 @@ set west_part_x1 [expr {$field_x - $pin_edge_inset}]
 set_io_pin_constraint -pin_names [get_ports reg_*] -region "top:$pin_edge_inset-$west_part_x1"
 set_io_pin_constraint -pin_names [concat [get_ports scan_*] [get_ports test_mode]] -region "bottom:$pin_edge_inset-$west_part_x1"
 
-place_pin -pin_name clk -layer M6 -location "0 $middle_y" -pin_size $clock_pin_size -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5
+# A faster grade copies the pins of the 805.66 MHz floorplan, so that both grades fit the same place in the chip.
+if {[info exists pin_reference]} {
+    flow::copy_pins $pin_reference
+} else {
+    place_pin -pin_name clk -layer M6 -location "0 $middle_y" -pin_size $clock_pin_size -force_to_die_boundary
+    place_pins -hor_layers M4 -ver_layers M5
+}
 
 # ROWS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -195,6 +195,49 @@ proc flow::read_constraints {} {
     }
 }
 
+# Signal pins with the shape, layer and status that they have in another floorplan's DEF. Each pin there must
+# be a single upright rectangle, and every signal port must get one.
+proc flow::copy_pins {def} {
+    set channel [open $def]
+    set text [read $channel]
+    close $channel
+    set first [string first "\nPINS " $text]
+    set last [string first "\nEND PINS" $text]
+    if {$first < 0 || $last < 0} {
+        flow::fail "no PINS section in $def"
+    }
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set copied 0
+    foreach {entry name body} [regexp -all -inline {\n\s*- (\S+) \+ NET \S+([^;]*);} [string range $text $first $last]] {
+        if {[string match "*+ SPECIAL*" $body]} {
+            continue
+        }
+        if {[regexp -all {\+ LAYER} $body] != 1 ||
+            ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $body -> layer x0 y0 x1 y1] ||
+            ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\M} $body -> status x y]} {
+            flow::fail "pin $name in $def is not one upright rectangle"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            flow::fail "pin $name in $def is no port of this design"
+        }
+        if {[llength [$bterm getBPins]]} {
+            flow::fail "port $name is placed already"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            flow::fail "port [$bterm getName] has no pin in $def"
+        }
+    }
+    puts "floorplan: $copied pins copied from $def"
+}
+
 # Unconstrained endpoints and unclocked registers stop the flow.
 proc flow::check_constrained {} {
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}

@@ -14,3 +14,10 @@ GRADE_FILES := grades/28g/grade.mk grades/28g/settings.tcl
 
 export CORE_PERIOD_PS := 1140.8
 export FLOW_GRADE_SETTINGS := grades/28g/settings.tcl
+
+# The pins are copied from the 805.66 MHz floorplan, which its own make builds.
+PIN_REFERENCE := build/flow/floorplan.def
+GRADE_FLOORPLAN_INPUTS := $(PIN_REFERENCE)
+
+$(PIN_REFERENCE): FORCE
+	@$(MAKE) --no-print-directory GRADE= floorplan

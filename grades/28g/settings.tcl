@@ -1,2 +1,7 @@
-# PLACEMENT
-set setup_margin 20
+# ECO
+# The last repair round buffers nets on extracted wires, and its new buffers are routed after it. On the
+# first layout one such buffer took a slew from under 95 ps to 107 ps, so this grade aims 15% under the limit.
+set eco_slew_margin 15
+
+# PINS
+set pin_reference build/flow/floorplan.def
