@@ -15,9 +15,10 @@ GRADE_FILES := grades/28g/grade.mk grades/28g/settings.tcl
 export CORE_PERIOD_PS := 1140.8
 export FLOW_GRADE_SETTINGS := grades/28g/settings.tcl
 
-# The pins are copied from the 805.66 MHz floorplan, which its own make builds.
+# The pins are copied from the 805.66 MHz floorplan, which its own make builds. FLOW_DIR is exported, so the
+# inner make is told where that floorplan lives.
 PIN_REFERENCE := build/flow/floorplan.def
 GRADE_FLOORPLAN_INPUTS := $(PIN_REFERENCE)
 
 $(PIN_REFERENCE): FORCE
-	@$(MAKE) --no-print-directory GRADE= floorplan
+	@$(MAKE) --no-print-directory GRADE= FLOW_DIR=build/flow floorplan
