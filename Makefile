@@ -247,8 +247,9 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 		PICTURE_LAYERS="M4" PICTURE_WIDTH=1200 openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # The routed layout for the README and runs/, drawn from the final DEF.
+LAYOUT_PNG ?= runs/layout.png
 layout-picture: $(FLOW_DIR)/eco.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=runs/layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(LAYOUT_PNG) \
 		PICTURE_LAYERS="M3 M4 M5 M6 M7" PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 # SIGN-OFF

@@ -15,6 +15,22 @@ exposure_bank,setup_slack_ns,0.060228
 exposure_bank,synth_cells,36438
 exposure_bank,timed_endpoints,33662
 exposure_bank,wire_length_um,492824
+exposure_bank_28g,bench_cycles,14842
+exposure_bank_28g,bench_events_per_kcycle,500
+exposure_bank_28g,bench_latency_cycles,7
+exposure_bank_28g,cell_area_um2,6950.52
+exposure_bank_28g,core_area_um2,51158.3
+exposure_bank_28g,die_area_um2,58058.7
+exposure_bank_28g,excepted_endpoints,344
+exposure_bank_28g,exceptions,12
+exposure_bank_28g,hold_slack_ns,0.010645
+exposure_bank_28g,max_delays_ns,1.1408
+exposure_bank_28g,period_ns,1.1408
+exposure_bank_28g,power_mw,45.6112
+exposure_bank_28g,setup_slack_ns,0.08326
+exposure_bank_28g,synth_cells,38429
+exposure_bank_28g,timed_endpoints,33672
+exposure_bank_28g,wire_length_um,507569
 exposure_bank_eco,bench_cycles,14324
 exposure_bank_eco,bench_events_per_kcycle,500
 exposure_bank_eco,bench_latency_cycles,7

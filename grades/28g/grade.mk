@@ -10,10 +10,13 @@ CHECKS_DIR := build/checks/28g
 SIGNOFF_OUT := build/signoff/$(TOP)_28g
 SYNTH_PREREQ := build/eco/src/done
 FOUR_STATE_NETLIST = $(FLOW_DIR)/eco.v
-GRADE_FILES := grades/28g/grade.mk grades/28g/settings.tcl
+LAYOUT_PNG := runs/layout_28g.png
 
 export CORE_PERIOD_PS := 1140.8
 export FLOW_GRADE_SETTINGS := grades/28g/settings.tcl
+
+# The stamps of synthesis and each stage follow the grade's settings and period.
+GRADE_FILES := $(FLOW_GRADE_SETTINGS) =CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 
 # The pins are copied from the 805.66 MHz floorplan, which its own make builds. FLOW_DIR is exported, so the
 # inner make is told where that floorplan lives.
