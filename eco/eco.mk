@@ -104,10 +104,9 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FLOW_DIR)/eco.odb -o $(ECO_FLOW
 	SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=build/signoff/$(TOP)_eco DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	CHECKS_DIR=$(ECO_CHECKS_DIR) EARLY_DEF=$(ECO_FINAL_DEF) \
 	CHECK_DEF=$(ECO_FINAL_DEF) VIEWS_CHECK_DIR=$(ECO_CHECKS_DIR)/views ECO_START=$(ECO_START)
-ECO_CHECKS := trunk-share slvt-share check-floorplan scan-shift eco-four-state grade-rules views-check views-check-fails \
-	eco-drc-windows eco-drc-windows-fails
+ECO_CHECKS := trunk-share slvt-share check-floorplan scan-shift eco-four-state grade-rules views-check views-check-fails
 
-.PHONY: eco-build eco-views eco-four-state eco-signoff eco-function-checks eco-drc-windows eco-drc-windows-fails
+.PHONY: eco-build eco-views eco-four-state eco-signoff eco-function-checks
 
 eco-build: eco-sources eco-synth eco-layout eco-gds
 	$(ECO_MAKE) views
@@ -133,33 +132,39 @@ eco-function-checks: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci-eco-function
 
 # DRC WINDOWS OF THE CHANGE
-# The deck runs on a draw of the die's windows that favours those with many wires. The draws of these seeds,
-# each run alone on the same GDS into a folder of its own, add windows that the sign-off run's draw left out of
-# the change. A window of the change that no draw reached is checked by the kit's deck here (run record).
-ECO_DRC_SEEDS := 1
-ECO_DRC_FOLDERS := build/signoff/$(TOP)_eco/drc $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/$(TOP)_eco_drc_$(seed)/drc)
-ECO_STAND_IN := $(ECO_CHECKS_DIR)/drc_stand_in
-drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --def $(ECO_FINAL_DEF) --cells $(ECO_FLOW_DIR)/new_cells.txt \
-	--nets $(ECO_FLOW_DIR)/changed_nets.txt $(ECO_FLOW_DIR)/released_nets.txt --lef $(KIT_CELL_LEFS) --drc $(1)
-drc_stand_in = --stand-in --deck $(PLATFORM_DIR)/drc/asap7.lydrc --gds $(1) --work $(2)
+# The sign-off deck runs on a draw of the die's windows that favours those with many wires. Other seeds draw
+# other windows, each run alone on the same GDS into a folder of its own. eco-drc-windows states which draws
+# reached each window with a new cell or rerouted wiring, and which window none reached. It gates nothing.
+ECO_DRC_SEEDS := 1 2 3 4 5 6 7 8
+ECO_DRC_DRAWS := sign-off $(ECO_DRC_SEEDS)
+drc_draw_folder = build/signoff/$(TOP)_eco$(if $(filter sign-off,$(1)),,_drc_$(1))
+drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --def $(ECO_FINAL_DEF) --gds $(ECO_GDS) \
+	--cells $(ECO_FLOW_DIR)/new_cells.txt --nets $(ECO_FLOW_DIR)/changed_nets.txt $(ECO_FLOW_DIR)/released_nets.txt \
+	--lef $(KIT_CELL_LEFS) $(foreach draw,$(1),--draw $(draw) $(call drc_draw_folder,$(draw)))
+
+.PHONY: eco-drc-seeds eco-drc-windows eco-drc-windows-fails
 
 eco-drc-windows:
-	@status=0; \
-	for seed in $(ECO_DRC_SEEDS); do \
-		signoff run $(ECO_SIGNOFF_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
-			--out build/signoff/$(TOP)_eco_drc_$$seed || status=1; \
-	done; \
-	$(call drc_windows,$(ECO_DRC_FOLDERS)) $(call drc_stand_in,$(ECO_GDS),$(ECO_STAND_IN)) || status=1; \
-	exit $$status
+	@$(call drc_windows,$(ECO_DRC_DRAWS))
 
-# The coverage check must refuse a draw of a single window, and the stand-in run a clip with two M3 faults.
+# The seeds' draws stay out of make signoff. Two run at a time at 3 jobs each, so the other cores stay free
+# for layout jobs.
+ECO_DRC_SEED_TARGETS := $(addprefix eco-drc-seed-,$(ECO_DRC_SEEDS))
+.PHONY: $(ECO_DRC_SEED_TARGETS)
+
+eco-drc-seeds:
+	@$(MAKE) --no-print-directory -j 2 $(ECO_DRC_SEED_TARGETS)
+
+$(ECO_DRC_SEED_TARGETS): eco-drc-seed-%:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only drc --seed $* -j 3 --out $(call drc_draw_folder,$*) \
+		> $(ECO_CHECKS_DIR)/drc_seed_$*.log 2>&1 || { tail -5 $(ECO_CHECKS_DIR)/drc_seed_$*.log; exit 1; }
+	@tail -1 $(ECO_CHECKS_DIR)/drc_seed_$*.log
+
+# A draw whose report was cut short must stop the statement.
 ECO_DRC_BAD := $(ECO_CHECKS_DIR)/drc_bad
 eco-drc-windows-fails:
-	@rm -rf $(ECO_DRC_BAD) && mkdir -p $(ECO_DRC_BAD)/one_window
-	@cp build/signoff/$(TOP)_eco/drc/window0.gds $(ECO_DRC_BAD)/one_window/
-	@$(call refuse,drc_windows.py with a draw of one window,$(call drc_windows,$(ECO_DRC_BAD)/one_window),$(ECO_DRC_BAD)/one_window.log,DRC WINDOWS FAIL: .* windows with new cells or rerouted wiring were not checked)
-	@clip=$$(ls $(ECO_STAND_IN)/window_*.gds 2>/dev/null | head -1); \
-	test -n "$$clip" || { echo "no clip of the stand-in run in $(ECO_STAND_IN)"; exit 1; }; \
-	place=$$(basename $$clip .gds | awk -F_ '{ printf "%.3f %.3f", ($$2 + 0.5) * 263.52 / 27, ($$3 + 0.5) * 220.32 / 23 }'); \
-	$(PYTHON_EXE) tests/drc/metal_fault.py $$clip $(ECO_DRC_BAD)/metal_fault.gds $$place || exit 1; \
-	$(call refuse,drc_windows.py stand-in with two M3 faults,$(call drc_windows,$(ECO_DRC_FOLDERS)) $(call drc_stand_in,$(ECO_DRC_BAD)/metal_fault.gds,$(ECO_DRC_BAD)/stand_in),$(ECO_DRC_BAD)/metal_fault.log,DRC WINDOWS FAIL: the kit.s deck finds markers outside the stock rules)
+	@rm -rf $(ECO_DRC_BAD) && mkdir -p $(ECO_DRC_BAD)/truncated
+	@ln -s $(abspath $(call drc_draw_folder,sign-off))/drc $(ECO_DRC_BAD)/truncated/drc
+	@head -c 4000 $(call drc_draw_folder,sign-off)/report.json > $(ECO_DRC_BAD)/truncated/report.json
+	@$(call refuse,drc_windows.py with a truncated report,$(call drc_windows,sign-off) --draw bad $(ECO_DRC_BAD)/truncated,$(ECO_DRC_BAD)/truncated.log,DRC WINDOWS FAIL: cannot read the DRC result of draw bad)

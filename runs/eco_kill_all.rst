@@ -126,64 +126,115 @@ applicable. From its report::
 DRC windows
 -----------
 
-The deck runs on 125 of the die's 621 windows, drawn by the sign-off
-command. ``make eco-drc-windows`` reads the windows that a draw wrote and
-checks that they hold every new cell and every rerouted wire of R18, which lie
-in 19 windows. The draw of the R18 run covered 16 of them, and left out
-windows (5, 13), (8, 14) and (9, 11), with parts of ``net80351``,
-``net88666``, ``net88863``, ``net84025`` and ``_14232_``. The DRC group was
-then run alone on the same GDS with other seeds, each into a folder of its
-own so that the sign-off report stays:
+The sign-off deck runs on 125 of the die's 621 windows of 10 um, drawn by the
+sign-off command, and ``--seed`` draws others. The new cells and rerouted
+wires of R18 lie in 19 windows. Besides the draw of R18's sign-off run, we ran
+the DRC group alone with seeds 1 to 8 on the same GDS (sha256
+``dca86706...e7d21``), each into a folder of its own so that the sign-off
+report stays::
+
+    signoff run signoff/exposure_bank_eco.toml --only drc --seed N -j 3 --out build/signoff/exposure_bank_eco_drc_N
+
+Seeds 1 and 2 ran alone at 8 jobs and took 13 to 14 minutes each. Seeds 3 to 8
+ran two at a time at 3 jobs, beside layout jobs, and took 27 to 30 minutes
+each. ``make eco-drc-seeds`` runs them in that way. Every draw passed, with no
+marker outside the rules that stock blocks break:
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - command
-     - windows of the change
-     - new
-   * - sign-off run
-     - ``signoff run signoff/exposure_bank_eco.toml -j 8``
+     - DRC
+     - stock markers
+     - windows of the change reached
+     - windows of the change not reached
+   * - R18 sign-off run
+     - pass
+     - 61,820
      - 16 of 19
-     - 16
+     - (5, 13), (8, 14), (9, 11)
    * - seed 1
-     - ``signoff run signoff/exposure_bank_eco.toml --only drc --seed 1 -j 8 --out build/signoff/exposure_bank_eco_drc_1``
+     - pass
+     - 63,059
      - 15 of 19
-     - 2
+     - (4, 13), (8, 12), (8, 14), (10, 13)
    * - seed 2
-     - ``signoff run signoff/exposure_bank_eco.toml --only drc --seed 2 -j 8 --out build/signoff/exposure_bank_eco_drc_2``
+     - pass
+     - 63,257
      - 17 of 19
-     - 0
+     - (6, 15), (8, 14)
+   * - seed 3
+     - pass
+     - 61,265
+     - 15 of 19
+     - (5, 14), (6, 14), (8, 14), (11, 13)
+   * - seed 4
+     - pass
+     - 59,346
+     - 13 of 19
+     - (5, 15), (6, 14), (8, 12), (8, 14), (9, 11), (11, 13)
+   * - seed 5
+     - pass
+     - 61,544
+     - 16 of 19
+     - (6, 14), (8, 14), (9, 11)
+   * - seed 6
+     - pass
+     - 62,757
+     - 15 of 19
+     - (7, 14), (8, 12), (8, 14), (9, 13)
+   * - seed 7
+     - pass
+     - 62,843
+     - 14 of 19
+     - (7, 12), (8, 12), (8, 13), (8, 14), (11, 13)
+   * - seed 8
+     - pass
+     - 62,515
+     - 16 of 19
+     - (5, 14), (8, 13), (8, 14)
 
-Each draw found no marker outside the stock rules. After seed 1, window
-(8, 14) was still left out. It holds a stretch of the rerouted ``net84025``
-(``reset_n & wdata[0]`` into the ``KILL`` words and the new flop) on M5 and
-M6 and little else: about 90 route points against 1,590 for the 125th
-densest window, counted from the DEF. The draw favours windows that hold many
-wires, as its note says (``--seed draws others``) and its source states, so
-a window this sparse comes up in few draws, and each draw of the DRC group
-alone takes 13.4 minutes at 8 jobs. We stopped after seed 2 and check that
-window with the kit's deck instead, on a clip of the ECO's GDS with 3 um of
-layout round the window, counting the markers that touch the window::
+Seed 1 reached the two windows that the sign-off draw had left out, (5, 13)
+and (9, 11), and no later seed added one. ``make eco-drc-windows`` reads the
+nine draw folders and states which draws reached each window of the change::
 
-    stand-in: window (8, 14) checked by the kit's deck on build/checks/eco/drc_stand_in/window_8_14.gds: 318 markers in the window, 0 outside the stock rules
-    DRC WINDOWS PASS: 18 windows of the change checked in the sign-off draws, 1 by the kit's deck here, since no draw reached them
+    (8, 13) at x 78.08 to 87.84, y 124.53 to 134.11: sign-off, seed 1, seed 2, seed 3, seed 4, seed 5, seed 6 (_07400_, _07403_, _07404_ and more)
+    (8, 14) at x 78.08 to 87.84, y 134.11 to 143.69: no draw (net84025)
+    NOT DRC-CHECKED: window (8, 14) with net84025, in none of the draws (sign-off, seed 1, seed 2, seed 3, seed 4, seed 5, seed 6, seed 7, seed 8)
+    DRC WINDOWS: 18 of 19 windows of the change reached, 1 not DRC-checked
 
-The 318 markers are all in the via rules ``V4.M5.AUX.2`` (200),
-``V5.M6.AUX.2`` (70) and ``V7.M8.AUX.2`` (48), which the sign-off draws of
-the same layout also find and count among the rules that stock blocks
-break. ``make eco-drc-windows`` runs seed 1 and this stand-in in
-``make signoff``, and ``make eco-drc-windows-fails`` shows the coverage check
-refusing a draw of one window and the stand-in refusing a clip with an M3
-wire 10 nm wide and an M3 square of 400 nm2 (``M3.W.1``, ``M3.A.1``).
+Window (8, 14) was therefore not DRC-checked. It lies over the state SRAM
+``u_state_ram0`` and holds no cell, only 1.0's wiring on M4 to M8 and a
+stretch of the rerouted ``net84025`` (``reset_n & wdata[0]`` into the ``KILL``
+words and the new flop) on M5 and M6: about 90 route points against 1,590
+for the 125th densest window, counted from the DEF. The draw favours windows
+that hold many wires, so a window this sparse came up in none of the nine
+draws. The statement gates nothing, but it fails when it cannot be made: a
+draw folder or report that is missing or cannot be read, a draw of another
+GDS or DEF, an unparsed line in the lists of the change, or no window of the
+change. ``make eco-drc-windows-fails`` shows it refusing a draw whose
+``report.json`` was cut short.
+
+Five drawn windows (two of the sign-off draw and one each of seeds 5, 6 and
+7) hold too few vias to be placed on the grid, and are counted as reaching
+nothing. They lie at the south-east corner, in or beside the monitor
+keep-out, with only M8 and M9 power and the nearest tap, and no part of the
+change lies there.
+
+In release 1.1 (commit 4274d71), ``make eco-drc-windows`` also ran the kit's
+deck itself on a clip of window (8, 14) and judged its markers against the
+stock rules. On R18's layout and in R19 it found 318 markers in the window,
+all in rules that stock blocks break. That stand-in has been removed, because it
+copied a check that the sign-off command makes (design review, Release 1.1
+review), and its result is not counted as a DRC check of the window.
 
 Not checked
 -----------
 
+* Window (8, 14), with its stretch of ``net84025`` over ``u_state_ram0``, was
+  in none of the DRC draws (R18's sign-off run and seeds 1 to 8), so it was
+  not DRC-checked.
 * The windows of the ECO layout away from the change hold 1.0's wiring and
   cells unchanged (frozen check), and were drawn as for 1.0, 125 of 621.
-* The stand-in run uses the kit's deck as the sign-off command reads it, but
-  not the command's own clip or its tap placement, so its marker count is not
-  comparable with a draw's.
 * The gate-level pass over the patch was made on R16, after the patch was
   written. Its findings are in the design review (G1 to G11).

@@ -1,6 +1,29 @@
 Release runs
 ============
 
+A release is named by its commit. Its release run rebuilt it from a clean clone of that commit with an empty
+``build/`` folder and signed it off with the release bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - grade
+     - commit
+     - release run
+   * - 1.0
+     - 805.66 MHz
+     - ff97ae7
+     - R15
+   * - 1.1
+     - 805.66 MHz
+     - 4274d71
+     - R19
+   * - 2.0
+     - 876.56 MHz
+     - not yet released
+     - not yet run
+
 Release 1.1 (R19)
 -----------------
 
@@ -81,6 +104,10 @@ nothing outside the stock rules::
     not covered: window (8, 14) at x 78.08, y 134.11 with net net84025
     stand-in: window (8, 14) checked by the kit's deck on .../drc_stand_in/window_8_14.gds: 318 markers in the window, 0 outside the stock rules
     DRC WINDOWS PASS: 18 windows of the change checked in the sign-off draws, 1 by the kit's deck here, since no draw reached them
+
+That stand-in run of the kit's deck has since been removed, because it copied a check that the sign-off
+command makes. Window (8, 14) was reached by none of the draws of seeds 1 to 8 either, so it is not
+DRC-checked (ECO run record, DRC windows).
 
 The views of release 1.1, from ``build/eco/views``::
 

@@ -1,28 +1,23 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import hashlib
+import json
 import math
 import os
 import re
-import subprocess
 import sys
-import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
 
-# The deck runs on windows of a grid over the die. Each window is written with every shape that touches it or a
-# margin round it, so long wires and the nearest tap reach far beyond it. Vias are small, so the window is the
-# one grid square whose margin holds every via of the file.
+# The deck runs on windows of a 10 um grid over the die. Each window is written with every shape that touches it
+# or a margin round it, so long wires and the nearest tap reach far beyond it. Vias are small, so the window is
+# the one grid square whose margin holds every via of the file.
+WINDOW_UM = 10.0
 VIA_LAYERS = {21, 25, 35, 45, 55, 65, 75, 85}
 MARGIN_UM = 0.6
 TOLERANCE_UM = 0.2
-
-# A window that no draw reached is checked here with the kit's deck, on a clip with this much layout round it,
-# so that taps and whole cells are in. Only markers that touch the window count, and only in rules that the
-# sign-off draws of this layout did not already find everywhere in stock cells.
-CONTEXT_UM = 3.0
-THREADS = 4
 
 
 def fail(message):
@@ -30,18 +25,37 @@ def fail(message):
     sys.exit(1)
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_names(path):
+    names = set()
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if len(fields) > 1:
+            fail(f"unparsed line {number} in {path}: {line.strip()}")
+        names.update(fields)
+    return names
+
+
 # LAYOUT
 def read_def(path, cells, nets):
     text = open(path).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
-    if not units or not die:
-        fail(f"no units or die area in {path}")
+    components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not (units and die and components and section):
+        fail(f"no units, die area, components or nets in {path}")
     scale = float(units.group(1))
     die = [int(value) / scale for value in die.groups()]
 
     placed = {}
-    components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
     for match in re.finditer(r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components.group(1), re.M):
         if match.group(1) in cells:
             placed[match.group(1)] = (match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale)
@@ -50,20 +64,18 @@ def read_def(path, cells, nets):
         fail(f"cells not placed in {path}: {' '.join(missing[:5])}")
 
     segments = {}
-    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
     for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.M | re.S):
         if match.group(1) not in nets:
             continue
-        body = match.group(2)
         points = []
-        for route in re.split(r"\+ ROUTED|\bNEW\b", body)[1:]:
+        for route in re.split(r"\+ ROUTED|\bNEW\b", match.group(2))[1:]:
             previous = None
             for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", route):
                 x = previous[0] if x == "*" else int(x) / scale
                 y = previous[1] if y == "*" else int(y) / scale
-                points.append((previous, (x, y)))
+                points.append((previous or (x, y), (x, y)))
                 previous = (x, y)
-        segments[match.group(1)] = [(a if a else b, b) for a, b in points]
+        segments[match.group(1)] = points
     unrouted = sorted(name for name in nets if not segments.get(name))
     if unrouted:
         fail(f"nets without wiring in {path}: {' '.join(unrouted[:5])}")
@@ -80,25 +92,52 @@ def cell_sizes(lefs):
     return sizes
 
 
-# WINDOWS
-def grid_cells(box, pitch_x, pitch_y):
-    x0, y0, x1, y1 = box
+def grid_cells(box, die, pitch_x, pitch_y, columns, rows):
+    x0, y0, x1, y1 = box[0] - die[0], box[1] - die[1], box[2] - die[0], box[3] - die[1]
     return {(i, j)
-            for i in range(int(math.floor(x0 / pitch_x)), int(math.floor(x1 / pitch_x)) + 1)
-            for j in range(int(math.floor(y0 / pitch_y)), int(math.floor(y1 / pitch_y)) + 1)}
+            for i in range(max(0, math.floor(x0 / pitch_x)), min(columns - 1, math.floor(x1 / pitch_x)) + 1)
+            for j in range(max(0, math.floor(y0 / pitch_y)), min(rows - 1, math.floor(y1 / pitch_y)) + 1)}
 
 
-def drawn_windows(folder, columns, rows, die):
-    files = glob.glob(os.path.join(folder, "window*.gds"))
-    if not files:
-        fail(f"no window layouts in {folder}")
-    pitch_x = (die[2] - die[0]) / columns
-    pitch_y = (die[3] - die[1]) / rows
+# DRAWS
+def read_draw(name, folder, inputs, total):
+    report_path = os.path.join(folder, "report.json")
+    if not os.path.isdir(folder):
+        fail(f"no folder {folder} for draw {name}")
+    try:
+        report = json.load(open(report_path))
+        check = report["checks"]["drc"]
+        notes = check["notes"]
+        status = check["status"]
+        violations = check["figures"]["drc_violations"]["value"]
+        read = dict(report["inputs"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"cannot read the DRC result of draw {name} from {report_path}: {error!r}")
+    for path, digest in inputs.items():
+        if read.get(os.path.relpath(path)) != digest:
+            fail(f"draw {name} did not read {path} as it is now ({report_path})")
+    counts = [re.search(r"the deck ran on (\d+) of the die's (\d+) windows", note) for note in notes]
+    counts = [match for match in counts if match]
+    if len(counts) != 1:
+        fail(f"no window count in the DRC notes of {report_path}")
+    drawn, grid = (int(value) for value in counts[0].groups())
+    if grid != total:
+        fail(f"draw {name} counts {grid} windows on the die, against {total} on the {WINDOW_UM:g} um grid")
+    files = glob.glob(os.path.join(folder, "drc", "window*.gds"))
+    if len(files) != drawn:
+        fail(f"draw {name} ran on {drawn} windows, but {os.path.join(folder, 'drc')} holds {len(files)}")
+    return status, violations, files
+
+
+def place_windows(files, die, pitch_x, pitch_y, columns, rows):
     reach = MARGIN_UM + TOLERANCE_UM
-    drawn, unplaced = set(), []
+    placed, unplaced = set(), []
     for path in files:
         layout = db.Layout()
-        layout.read(path)
+        try:
+            layout.read(path)
+        except RuntimeError as error:
+            fail(f"cannot read {path}: {error}")
         box = db.DBox()
         for index in layout.layer_indexes():
             info = layout.get_info(index)
@@ -109,152 +148,91 @@ def drawn_windows(folder, columns, rows, die):
             if die[0] + i * pitch_x - reach <= box.left and box.right <= die[0] + (i + 1) * pitch_x + reach
             and die[1] + j * pitch_y - reach <= box.bottom and box.top <= die[1] + (j + 1) * pitch_y + reach]
         if len(candidates) == 1:
-            drawn.add(candidates[0])
+            placed.add(candidates[0])
         else:
             unplaced.append(os.path.basename(path))
-    return drawn, len(files), unplaced
+    return placed, unplaced
 
 
-# STAND-IN RUN OF THE DECK
-def stock_rules(folders):
-    rules = set()
-    for folder in folders:
-        path = os.path.join(folder, "violations.txt")
-        if not os.path.isfile(path):
-            fail(f"no {path}")
-        rules.update(line.split()[0] for line in open(path) if line.strip())
-    return rules
-
-
-def deck_markers(report):
-    """(rule, box) of every marker in a KLayout report database."""
-    root = ElementTree.parse(report).getroot()
-    markers = []
-    for item in root.iter("item"):
-        rule = (item.findtext("category") or "").strip("'")
-        for value in item.iter("value"):
-            numbers = [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?", value.text or "")]
-            if len(numbers) >= 4:
-                xs, ys = numbers[0::2], numbers[1::2]
-                markers.append((rule, (min(xs), min(ys), max(xs), max(ys))))
-    return markers
-
-
-def stand_in(windows, gds, top_name, deck, work, die, columns, rows, stock):
-    work = os.path.abspath(work)
-    os.makedirs(work, exist_ok=True)
-    text = ElementTree.parse(deck).getroot().findtext("text")
-    if not text:
-        fail(f"no deck text in {deck}")
-    script = os.path.join(work, "deck.drc")
-    with open(script, "w") as out:
-        text = re.sub(r"^(tiles\(.*|tile_borders\(.*|verbose\(.*)$", "", text, flags=re.M)
-        out.write(re.sub(r"^threads\(.*$", f"threads({THREADS})", text, flags=re.M))
-    layout = db.Layout()
-    layout.read(gds)
-    top = layout.cell(top_name)
-    if top is None:
-        fail(f"no cell {top_name} in {gds}")
-    pitch_x = (die[2] - die[0]) / columns
-    pitch_y = (die[3] - die[1]) / rows
-    failures = []
-    for i, j in windows:
-        window = db.DBox(die[0] + i * pitch_x, die[1] + j * pitch_y, die[0] + (i + 1) * pitch_x, die[1] + (j + 1) * pitch_y)
-        zone = window.enlarged(CONTEXT_UM, CONTEXT_UM).to_itype(layout.dbu)
-        part = db.Layout()
-        part.dbu = layout.dbu
-        cell = part.create_cell(top_name)
-        for index in layout.layer_indexes():
-            info = layout.get_info(index)
-            cell.shapes(part.layer(info.layer, info.datatype)).insert(db.Region(top.begin_shapes_rec_touching(index, zone)))
-        clip = os.path.join(work, f"window_{i}_{j}.gds")
-        report = os.path.join(work, f"window_{i}_{j}.lyrdb")
-        part.write(clip)
-        command = ["klayout", "-b", "-r", script, "-rd", f"in_gds={clip}", "-rd", f"report_file={report}",
-                   "-rd", f"top_cell={top_name}", "-rd", f"topcell={top_name}", "-rd", f"thr={THREADS}", "-rd", f"threads={THREADS}"]
-        result = subprocess.run(command, capture_output=True, text=True)
-        if result.returncode != 0 or not os.path.isfile(report):
-            fail(f"the deck did not run on window ({i}, {j}): {result.stderr.strip()[-300:]}")
-        counted = {}
-        for rule, (x0, y0, x1, y1) in deck_markers(report):
-            if x0 <= window.right and window.left <= x1 and y0 <= window.top and window.bottom <= y1:
-                counted[rule] = counted.get(rule, 0) + 1
-        beyond = {rule: count for rule, count in counted.items() if rule not in stock}
-        print(f"stand-in: window ({i}, {j}) checked by the kit's deck on {clip}: "
-              f"{sum(counted.values())} markers in the window, {sum(beyond.values())} outside the stock rules"
-              + (f" ({', '.join(f'{rule} {count}' for rule, count in sorted(beyond.items()))})" if beyond else ""))
-        if beyond:
-            failures.append(f"window ({i}, {j}): {', '.join(sorted(beyond))}")
-    return failures
+def label(name):
+    return f"seed {name}" if name.isdigit() else name
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--gds", required=True, help="the GDS that the draws read")
     parser.add_argument("--cells", required=True, help="file with the new cells, one a line")
     parser.add_argument("--nets", required=True, nargs="+", help="files with the rerouted nets")
     parser.add_argument("--lef", required=True, nargs="+")
-    parser.add_argument("--drc", required=True, nargs="+", help="the DRC folders of sign-off runs")
-    parser.add_argument("--columns", type=int, default=27)
-    parser.add_argument("--rows", type=int, default=23)
-    parser.add_argument("--stand-in", action="store_true",
-                        help="check the windows that no draw reached with the kit's deck")
-    parser.add_argument("--deck", help="the kit's KLayout deck, for --stand-in")
-    parser.add_argument("--gds", help="the GDS that the draws read, for --stand-in")
-    parser.add_argument("--top", default="exposure_bank")
-    parser.add_argument("--work", default="build/checks/eco/drc_stand_in")
+    parser.add_argument("--draw", required=True, nargs=2, action="append", metavar=("NAME", "FOLDER"),
+                        help="a sign-off run folder with its DRC draw, named by its seed or as the sign-off run")
     args = parser.parse_args()
-    if args.stand_in and not (args.deck and args.gds):
-        fail("--stand-in needs --deck and --gds")
 
-    cells = set(open(args.cells).read().split())
+    for path in [args.def_path, args.gds, args.cells] + args.nets + args.lef:
+        if not os.path.isfile(path):
+            fail(f"no {path}")
+    cells = read_names(args.cells)
     nets = set()
     for path in args.nets:
-        nets.update(open(path).read().split())
+        nets |= read_names(path)
     die, placed, segments = read_def(args.def_path, cells, nets)
-    pitch_x = (die[2] - die[0]) / args.columns
-    pitch_y = (die[3] - die[1]) / args.rows
+    columns = math.ceil((die[2] - die[0]) / WINDOW_UM)
+    rows = math.ceil((die[3] - die[1]) / WINDOW_UM)
+    pitch_x = (die[2] - die[0]) / columns
+    pitch_y = (die[3] - die[1]) / rows
     sizes = cell_sizes(args.lef)
 
-    needed = {}
+    # WINDOWS OF THE CHANGE
+    change = {}
     for name, (master, x, y) in placed.items():
         if master not in sizes:
             fail(f"no size for {master}")
         width, height = sizes[master]
-        for window in grid_cells((x, y, x + width, y + height), pitch_x, pitch_y):
-            needed.setdefault(window, set()).add(f"cell {name}")
+        for window in grid_cells((x, y, x + width, y + height), die, pitch_x, pitch_y, columns, rows):
+            change.setdefault(window, set()).add(name)
     for name, parts in segments.items():
         for (x0, y0), (x1, y1) in parts:
-            for window in grid_cells((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), pitch_x, pitch_y):
-                needed.setdefault(window, set()).add(f"net {name}")
+            box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+            for window in grid_cells(box, die, pitch_x, pitch_y, columns, rows):
+                change.setdefault(window, set()).add(name)
+    if not change:
+        fail(f"no window of the change found in {args.def_path}")
 
-    covered = set()
-    for folder in args.drc:
-        drawn, count, unplaced = drawn_windows(folder, args.columns, args.rows, die)
-        hits = sorted(set(needed) & drawn)
-        new = sorted(set(hits) - covered)
-        covered |= drawn
-        print(f"{folder}: {count} windows, {len(hits)} of the {len(needed)} that the change needs, {len(new)} new"
-              + (f"; {len(unplaced)} with too few vias to place, counted as covering nothing" if unplaced else ""))
+    # DRAWS THAT REACHED THEM
+    inputs = {args.gds: sha256(args.gds), args.def_path: sha256(args.def_path)}
+    reached = {window: [] for window in change}
+    names = [name for name, _ in args.draw]
+    print(f"DRC draws of {args.gds} ({inputs[args.gds][:12]}), windows of {WINDOW_UM:g} um, "
+          f"{columns} x {rows} on the die")
+    for name, folder in args.draw:
+        status, violations, files = read_draw(name, folder, inputs, columns * rows)
+        drawn, unplaced = place_windows(files, die, pitch_x, pitch_y, columns, rows)
+        hits = sorted(set(change) & drawn)
+        for window in hits:
+            reached[window].append(name)
+        print(f"  {label(name):10} {folder}: DRC {status}, {violations} violations, {len(files)} windows, "
+              f"{len(hits)} of the change"
+              + (f", {len(unplaced)} without vias and not placed ({' '.join(sorted(unplaced))})" if unplaced else ""))
 
-    missing = sorted(set(needed) - covered)
-    print(f"windows: {len(needed)} needed by {len(placed)} new cells and {len(segments)} rerouted nets, "
-          f"{len(needed) - len(missing)} covered")
-    for window in missing:
-        items = sorted(needed[window])
-        print(f"not covered: window ({window[0]}, {window[1]}) at x {window[0] * pitch_x:.2f}, y {window[1] * pitch_y:.2f} "
-              f"with {', '.join(items[:4])}{' and more' if len(items) > 4 else ''}")
-    if missing and not args.stand_in:
-        fail(f"{len(missing)} windows with new cells or rerouted wiring were not checked by the deck")
+    print(f"{len(change)} windows of the change, from {len(placed)} new cells and {len(segments)} rerouted nets")
+    for window in sorted(change):
+        i, j = window
+        items = sorted(change[window])
+        print(f"  ({i}, {j}) at x {die[0] + i * pitch_x:.2f} to {die[0] + (i + 1) * pitch_x:.2f}, "
+              f"y {die[1] + j * pitch_y:.2f} to {die[1] + (j + 1) * pitch_y:.2f}: "
+              f"{', '.join(label(name) for name in reached[window]) or 'no draw'} "
+              f"({', '.join(items[:3])}{' and more' if len(items) > 3 else ''})")
+
+    missing = [window for window in sorted(change) if not reached[window]]
+    draws = ", ".join(label(name) for name in names)
     if missing:
-        failures = stand_in(missing, args.gds, args.top, args.deck, args.work, die, args.columns, args.rows,
-                            stock_rules(args.drc))
-        if failures:
-            fail(f"the kit's deck finds markers outside the stock rules in {'; '.join(failures)}")
-        print(f"DRC WINDOWS PASS: {len(needed) - len(missing)} windows of the change checked in the sign-off draws, "
-              f"{len(missing)} by the kit's deck here, since no draw reached them")
-        return
-    print("DRC WINDOWS PASS: every new cell and every rerouted wire lies in a checked window")
+        for i, j in missing:
+            print(f"NOT DRC-CHECKED: window ({i}, {j}) with {', '.join(sorted(change[(i, j)]))}, in none of the draws ({draws})")
+        print(f"DRC WINDOWS: {len(change) - len(missing)} of {len(change)} windows of the change reached, "
+              f"{len(missing)} not DRC-checked")
+    else:
+        print(f"DRC WINDOWS: every one of the {len(change)} windows of the change reached by a draw ({draws})")
 
 
 if __name__ == "__main__":

@@ -24,7 +24,7 @@ routed, with every other wire held. The
 [specification](doc/specification.rst) (Release 1.1: firm-wide kill by ECO)
 says how, and the [ECO run record](runs/eco_kill_all.rst) gives its runs.
 
-Release 1.1 is commit 4274d71 (tag `v1.1`). Its release run R19 rebuilt
+Release 1.1 is commit 4274d71. Its release run R19 rebuilt
 both releases from a clean clone with `make signoff SIGNOFF_FLAGS=--release`:
 release 1.0 through its sign-off, unchanged, and then the ECO through its own
 sign-off, with every own check and view check on each. The hand-off views of
@@ -33,7 +33,7 @@ release 1.1 are the ECO's, in `build/eco/views`. The
 checksums, and [doc/integration.rst](doc/integration.rst) tells a chip team
 how to place and time the block.
 
-Release 1.0 is commit ff97ae7 (tag `v1.0`, release run R15) and stays
+Release 1.0 is commit ff97ae7 (release run R15) and stays
 buildable from this tree: `make eco` builds its layout into `build/flow`
 exactly as before (R19's synthesized netlist and final DEF have R15's
 checksums), and `make views` writes its views into `build/views`, now with
@@ -91,12 +91,12 @@ Open, and not part of sign-off:
 - DRC ran on 125 of the die's 621 windows in each sign-off run, as the
   sign-off command draws them. Of the 19 windows that hold a new cell or a
   rerouted wire of the ECO, the sign-off draw and a second draw (seed 1)
-  reach 18. tool: the draw favours windows with many wires, and the last one,
-  (8, 14), holds only a stretch of one rerouted M5 and M6 wire, so neither
-  the sign-off draw nor those of seeds 1 and 2 (13 minutes each) reached
-  it. The kit's deck, run by `make eco-drc-windows` on a clip of that window,
-  stands in for it and finds nothing outside the stock rules. The other windows of the ECO layout
-  hold 1.0's wiring unchanged.
+  reach 18. The draw favours windows with many wires, and the last one,
+  (8, 14), holds only a stretch of one rerouted M5 and M6 wire over an SRAM.
+  None of the sign-off draw and the draws of seeds 1 to 8 reached it, so
+  window (8, 14) is not DRC-checked. `make eco-drc-seeds` runs those draws,
+  and `make eco-drc-windows` states which of them reached each window of the
+  change. The other windows of the ECO layout hold 1.0's wiring unchanged.
 - The Liberty models' clock-to-output arcs carry no derate, so a parent must
   derate the models as it derates its own cells; the integration notes say
   how.
@@ -134,7 +134,7 @@ Other targets:
 | `make gds`, `make views` | the GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | release 1.0 from a clean checkout to GDS and the views, its whole sign-off, own checks and view checks, then the same for the release 1.1 ECO (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-build` | the patched copy and its cases, its synthesis, the ECO stages on the routed 1.0 database, and all of them with the GDS and views, under `build/eco` |
-| `make eco-signoff` | the ECO's sign-off and every own and view check on the ECO layout, with the DRC window coverage (`make eco-drc-windows`) |
+| `make eco-signoff` | the ECO's sign-off and every own and view check on the ECO layout |
 | `make views-check`, `make views-check-fails` | read the hand-off views back, and show each check refusing a broken copy |
 | `make scan-shift`, `make four-state`, `make grade-rules` | own checks that the sign-off command does not make |
 | `make trunk-share`, `make slvt-share`, `make check-floorplan` | own layout checks |
