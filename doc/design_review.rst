@@ -267,3 +267,62 @@ G5 confirm the design, G6 to G10 are the faults and weaknesses it found.
      - minor
      - the integration notes give the chains of 1.1
      - ``make scan-shift`` on the ECO netlist
+
+Release 1.1 review
+------------------
+
+The review of release 1.1 found a fault in the DRC coverage of the ECO
+layout and one in how releases are named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Window (8, 14) of the ECO layout holds a stretch of the rerouted ``net84025`` over ``u_state_ram0``, and the sign-off draw and those of seeds 1 and 2 left it out. ``make eco-drc-windows`` then ran the kit's deck itself on a clip of the window and passed it, which copies a check that the sign-off command makes.
+     - serious
+     - the project's own run of the deck is removed, further seeds of the sign-off command's DRC group run on the same GDS (``make eco-drc-seeds``), and ``make eco-drc-windows`` states without gating which draws reached each window of the change, naming any window that none reached as not DRC-checked
+     - the DRC draws of R18's sign-off run and seeds 1 to 8 in the ECO run record (DRC windows), which all pass and together reach 18 of the 19 windows, leaving (8, 14) not DRC-checked, and ``make eco-drc-windows-fails``
+   * - E2
+     - The README named the releases by the tags ``v1.0`` and ``v1.1``, which were set only in a working copy, so a clone holds no tag of that name.
+     - minor
+     - every release is named by its commit, and the release runs record lists each release with its grade, commit and release run
+     - the releases table in the release runs record, and the README
+
+Release 2.0 change request
+--------------------------
+
+The request for the 876.56 MHz grade was reviewed once against the locked
+files, the repository and the setup report of release 1.1's layout at SS,
+with the budgets recomputed at 1.1408 ns, before it was filed. Each finding
+below is fixed in the request as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - If the grade missed setup after three attempts, its miss would be pending, and the release bars fail on any open item, so a release run with the bars on every configuration would also lose the release evidence of 1.0 and 1.1.
+     - serious
+     - in that case the release run keeps the bars for 1.0 and the 1.1 ECO and runs the grade without them (``GRADE_SIGNOFF_FLAGS``), and the README says the grade is not signed off
+     - the release run of release 2.0; the grade met its targets, so the bars applied to all three
+   * - V2
+     - The locked testbench patch reads its cases from the ECO's patched copy, so a grade with a patched copy of its own would read cases that a grade-only build never writes.
+     - serious
+     - the grade's design file points at the ECO's patched copy under ``build/eco/src``, and make builds that copy before synthesis of the grade and before its sign-off
+     - CI's grade step on a clean clone (synthesis, global placement, equivalence and early sign-off of the grade), and the grade's bench in its sign-off
+   * - V3
+     - The register port budget was described as following the core period, and the first listed path as 45 levels.
+     - minor
+     - the budget stays 5 ns on ``reg_clk`` at 10 ns, and the path has 32 cells
+     - the grade's ``sdc`` and ``slack`` checks, which read 5 ns on every ``reg_`` port

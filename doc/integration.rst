@@ -34,6 +34,59 @@ The ECO's own sign-off moved setup by 0.2 ps and FF hold by 0.3 ps against
 R15, and its power at SS is 43.08 mW, 0.13 mW above R15's, with the same
 macro estimate added (ECO run record).
 
+Release 2.0: the 876.56 MHz grade
+---------------------------------
+
+Release 2.0 is a second grade of release 1.1 for chips whose lanes run at
+28.05 Gb/s. ``clk`` runs at 876.56 MHz (1.1408 ns), ``reg_clk`` stays at
+100 MHz, and the function, register map and software rules are release 1.1's.
+The grade is a new layout from synthesis, built by ``make GRADE=28g`` into
+``build/28g`` and its views by ``make GRADE=28g views`` into
+``build/28g/views``, with the same files as below. Its outline, pins, pin
+order, pin shapes, keep-out, supply straps and feed points equal 1.0's, so
+either grade fits the same place in the chip. The port budgets are the same in
+ps, which at the shorter period leaves the chip less of each cycle on its side
+of the ports.
+
+Figures for this grade come from its sign-off run R21 and its view checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 876.56 MHz (R21)
+     - 805.66 MHz (R15, release 1.1 from R19)
+   * - ``clk`` mean arrival, SS, TT, FF
+     - 293.1, 218.4, 172.3 ps
+     - 281.8, 212.4, 169.4 ps
+   * - ``reg_clk`` mean arrival, SS, TT, FF
+     - 179.5, 136.2, 109.3 ps
+     - 133.8, 99.5, 78.3 ps
+   * - skew over all registers, port registers from the mean, SS
+     - 28.3 ps, 16.0 ps
+     - 28.8 ps, 13.8 ps
+   * - setup, hold slack (SS, TT, FF)
+     - +83.3 ps, +17.9, +13.5, +10.6 ps
+     - +60.2 ps, +18.6, +10.1, +9.0 ps
+   * - placed cells, registers
+     - 50,237, 7,480
+     - 48,088, 7,479 (48,109, 7,480 in 1.1)
+   * - power at SS, static IR drop
+     - 45.61 mW, 1.93%
+     - 42.96 mW, 1.37% (43.08 mW, 1.37% in 1.1)
+
+The grade's scan chains were stitched afresh: chains 0 to 14 on ``clk`` hold
+490 or 491 flops, chains 2, 4, 5, 6, 8, 10, 12 and 14 shift out the
+complement of what was shifted in, and chain 15 on ``reg_clk`` holds 118
+(``make GRADE=28g scan-shift``). Test patterns of either 805.66 MHz release do
+not fit it.
+
+In a parent that holds the grade's Liberty models alone, with the budgets of
+the standalone constraints, every port met setup and hold at SS and FF and
+read within 5 ps of the block's own timing. The tightest were
+``event_ready`` setup at 210.3 ps and ``reg_wdata`` hold at 52.8 ps at SS, and
+``scan_in`` hold at 21.3 ps at FF.
+
 Hand-off views
 --------------
 

@@ -7,7 +7,9 @@ new order against the account's limits before the gateway releases it. It takes
 one decoded order event every two cycles of the 805.66 MHz core clock (403
 million events per second) and answers each with a 16-bit verdict seven cycles
 later. It is one flat block, ``exposure_bank``, on ASAP7, with ten SRAM macros
-and about 50,000 placed instances, closed under the long-life grade's rules.
+and about 50,000 placed instances, closed under the long-life grade's rules. A
+second grade of release 1.1's design runs at 876.56 MHz (Release 2.0: the
+876.56 MHz grade).
 
 What is seen at the ports, the event and verdict formats, the update and rule
 tables and the register map are in the interface note. This document gives the
@@ -666,7 +668,63 @@ are the only exceptions, as new sinks of the tree. Its goals bound the change:
 The bench, coverage and mutants run on the patched RTL and testbench, the
 equivalence check against the resynthesized netlist, and the RTL check against
 the patched RTL. Every own check and view check of 1.0 runs on the ECO layout
-as well. The DRC deck runs on a draw of windows, so ``make eco-drc-windows``
-adds the draw of a second seed and checks that the windows drawn hold every
-new cell and rerouted wire. A window that no draw reaches is checked there by
-the kit's deck, on a clip of the ECO's GDS.
+as well. The sign-off deck runs on a draw of windows, so further seeds of the
+DRC group are drawn on the same GDS (``make eco-drc-seeds``), and
+``make eco-drc-windows`` states which draws reached each window that holds a
+new cell or rerouted wire. A window that no draw reaches is not DRC-checked,
+and the ECO run record names it.
+
+Release 2.0: the 876.56 MHz grade
+---------------------------------
+
+Gateways whose lanes run at 28.05 Gb/s clock the block at the lane rate over
+a 32-bit word, 876.5625 MHz (1.1408 ns), and it then answers 438.3 million
+events per second. The grade's function is release 1.1's, cycle for cycle,
+from the same patched sources under ``build/eco/src``: the same ports,
+registers, reasons, 7-cycle latency and 500 events per 1,000 cycles. The
+805.66 MHz grade keeps shipping, and both are built from this tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - 805.66 MHz
+     - 876.56 MHz
+   * - releases
+     - 1.0, and 1.1 as an ECO on 1.0's layout
+     - 2.0
+   * - ``clk`` period
+     - 1.2412 ns (25.78125 Gb/s lanes)
+     - 1.1408 ns (28.05 Gb/s lanes)
+   * - events per second
+     - 403 million
+     - 438.3 million
+   * - build
+     - ``make``, ``make eco-build``, in ``build/flow`` and ``build/eco``
+     - ``make GRADE=28g``, in ``build/28g``
+   * - sign-off configuration
+     - ``signoff/exposure_bank.toml``, ``signoff/exposure_bank_eco.toml``
+     - ``signoff/exposure_bank_28g.toml``
+
+The grade is a new implementation from synthesis at its own period. It keeps
+1.0's outline, pins, pin order and pin shapes, so that it takes the
+805.66 MHz part's place in the chip: its floorplan copies every signal pin
+from 1.0's floorplan, and its sign-off holds pins, pin order and outline to
+1.0's final DEF. Macros, placement and the clock tree are its own, though the
+floorplan script puts the macros where 1.0 has them. The grade's settings
+(``grades/28g/settings.tcl``) change only the pin source and the slew margin of
+the last repair round, which aims 15% under the limit because that round's
+own buffers are routed after it.
+
+Every budget of the 805.66 MHz grade stands. The event input and verdict
+output budgets are absolute, so they take a larger share of the shorter
+period: an event input leaves 640.8 ps of the 1,140.8 ps period to the block
+(741.2 ps at 805.66 MHz) and a verdict output 580.8 ps (681.2 ps). The
+register port keeps its 5 ns on ``reg_clk`` at 10 ns, and the scan ports their
+40% of the period. The crossings and the reset assertion are bounded by one
+core period of the grade. No timing exception is added.
+
+The constraints are one file for both grades. It takes the core period from
+``CORE_PERIOD_PS`` where that is set, which the grade's make settings and its
+sign-off configuration do (1140.8), and 1241.2 ps otherwise. The grade's
+locked limits differ from 1.0's only in the period of ``clk`` in ``func``.
