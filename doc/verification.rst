@@ -414,3 +414,33 @@ failed at least two runs:
 The four-state reset simulation runs on the patched RTL and on the ECO
 layout's netlist, whose patch was written by hand (``make eco-four-state``),
 and passed on R18's layout.
+
+Release 2.0
+-----------
+
+The 876.56 MHz grade runs release 1.1's RTL, testbench and cases from the
+same patched copy, so we added no case. Its sign-off runs the bench,
+coverage and mutants on that copy at the grade's period, simulates the
+grade's synthesized and routed netlists, and proves the routed netlist equal
+to the RTL. From the grade's whole sign-off run R21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 13 of 13 items, latency 7 cycles, 500.0 events per 1,000 cycles
+   * - coverage
+     - 99.7% of lines, 99.1% of branches
+   * - mutants
+     - 27 of 30 killed, 19 of 20 control mutants killed
+   * - gate-level simulation
+     - 18 of 18 items
+   * - equivalence and RTL against the netlist
+     - pass, with scan held off
+
+The mutant survivors are those of release 1.1, because the RTL and cases are
+the same. ``make GRADE=28g four-state`` runs the four-state reset simulation
+on the patched RTL and on the grade's routed netlist, and ``make GRADE=28g
+scan-shift`` shifts every chain of that netlist. Both passed on R21.

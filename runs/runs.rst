@@ -7,12 +7,14 @@ slow, typical and fast corners from R13 on, where the clock tree and later stage
 Slacks are the flow's own, on placement estimates up to the clock tree stage, on global routes at the route stage and on extracted wires after detailed routing. Overflow is the
 global route's, in tracks over the capacity that the layer adjustment leaves, on the gcell edges that
 exceed it. No edge exceeds its full capacity in any run. DRC is the router's count after detailed
-routing. Cells are placed instances without taps, fill and decap, and area is their cell area.
+routing. Cells are placed instances without taps, fill and decap, and area is their cell area. The grade is
+the core clock that the run was built for.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Grade
      - Change
      - Stage
      - WNS
@@ -23,6 +25,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - Cells
      - Area
    * - R1
+     - 805.66 MHz
      - flow as first committed, ``NUM_RULES`` 12
      - ECO
      - +20.5 ps (no wires)
@@ -33,6 +36,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 56,317
      - no log kept
    * - R2
+     - 805.66 MHz
      - setup repair of failing paths alone, stitch by clock gate
      - clock tree
      - +6.1 ps
@@ -43,6 +47,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 45,446
      - 6,752 um2 with taps
    * - R3
+     - 805.66 MHz
      - LVT clock tree
      - clock tree
      - +58.4 ps
@@ -53,6 +58,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 44,976
      - 6,712 um2 with taps
    * - R4
+     - 805.66 MHz
      - route and ECO as separate stages, extraction read by the timer
      - ECO
      - +93.7 ps
@@ -63,6 +69,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 45,509
      - 6,539 um2
    * - R5
+     - 805.66 MHz
      - slew repair after the tree, resets timed on both sides in the layout mode
      - ECO
      - +99.6 ps
@@ -73,6 +80,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 46,612
      - 6,588 um2
    * - R6
+     - 805.66 MHz
      - resets timed on the early side, hold margin 5 ps on global routes
      - ECO
      - +62.9 ps
@@ -83,6 +91,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 45,593
      - 6,457 um2
    * - R7
+     - 805.66 MHz
      - hooks loaded: hold repair to the margin, trunk layer rule
      - ECO
      - +61.7 ps
@@ -93,6 +102,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 44,724
      - 6,405 um2
    * - R8
+     - 805.66 MHz
      - RTL with ``NUM_RULES`` 16, same flow as R7
      - ECO
      - +44.7 ps
@@ -103,6 +113,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 52,538
      - 6,853 um2
    * - R9
+     - 805.66 MHz
      - grid via stacks of six rows
      - ECO
      - +36.5 ps
@@ -113,6 +124,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 54,542
      - 6,882 um2
    * - R10
+     - 805.66 MHz
      - placement repair by sizing and swaps
      - ECO
      - +40.3 ps
@@ -123,6 +135,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 48,449
      - 6,942 um2
    * - R11
+     - 805.66 MHz
      - port buffers, slew repair with the test ports' case analysis lifted
      - ECO
      - +37.1 ps
@@ -133,6 +146,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 48,544
      - 6,718 um2
    * - R12
+     - 805.66 MHz
      - reset bypass through a kept AND gate (RTL), whole sign-off run
      - ECO
      - +71.7 ps
@@ -143,6 +157,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 48,517
      - 6,926 um2
    * - R13
+     - 805.66 MHz
      - hold timed and repaired at the typical corner too, constraints read again after extraction
      - ECO
      - +73.9 ps
@@ -153,6 +168,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 48,528
      - 6,926 um2
    * - R14
+     - 805.66 MHz
      - RTL fix in ``reg_map`` for ``INJECT``, same flow as R13
      - ECO
      - +47.0 ps
@@ -163,6 +179,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 48,088
      - 6,738 um2
    * - R15
+     - 805.66 MHz
      - release run: R14 rebuilt from a clean clone by ``make signoff``
      - ECO
      - +47.0 ps
@@ -174,6 +191,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 6,738 um2
 
    * - R16
+     - 805.66 MHz
      - release 1.1 ECO on R15's database, changed nets routed by the flow's incremental route
      - ECO 1.1
      - +47.0 ps
@@ -184,6 +202,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 48,108
      - 6,740 um2
    * - R17
+     - 805.66 MHz
      - R16 with every other wire held as special wiring
      - ECO 1.1
      - +46.7 ps
@@ -194,6 +213,7 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 48,108
      - 6,740 um2
    * - R18
+     - 805.66 MHz
      - R17 with repair kept to the patch's nets, after the gate-level pass
      - ECO 1.1
      - +46.8 ps
@@ -203,11 +223,37 @@ routing. Cells are placed instances without taps, fill and decap, and area is th
      - 0
      - 48,109
      - 6,740 um2
+   * - R20
+     - 876.56 MHz
+     - release 1.1 synthesized at 1.1408 ns in 1.0's flow and settings
+     - ECO
+     - +40.3 ps
+     - 0
+     - +8.9 ps
+     - 171 on 222 edges
+     - 0
+     - 49,857
+     - 6,842 um2
+   * - R21
+     - 876.56 MHz
+     - pins copied from 1.0's floorplan, slew margin 15% in the last repair round
+     - ECO
+     - +67.8 ps
+     - 0
+     - +11.3 ps
+     - 203 on 204 edges
+     - 0
+     - 50,237
+     - 6,951 um2
 
 R16 to R18 start from R15's routed database and run the release 1.1 patch stages (``make eco-layout``).
 Their global routes are incremental or cover the changed nets alone, and report no overflow. The ECO run
 record gives their sign-off results, and R18's whole sign-off run recorded the ECO configuration's
 figures into ``signoff.csv``.
+
+R20 and R21 build the 876.56 MHz grade from synthesis with ``make GRADE=28g`` (the grade's run record).
+R20's sign-off failed on its pins and one transition, and R21's whole sign-off passed every check but the
+record, whose rows a run of the figures' checks with ``--record`` then wrote.
 
 R1's ECO timed its routed design without wires, because the extraction never reached the timer.
 R1's cell area was not printed by the flow of that time, and its log was not kept, so it cannot be given.
@@ -237,6 +283,7 @@ Each run that decided something has a record in this folder:
 - Hold at every corner (R12, R13)
 - The release run (R15)
 - Release 1.1 ECO: firm-wide kill (R16, R17, R18)
+- The 876.56 MHz grade (R20, R21)
 
 Cells by stage
 --------------
