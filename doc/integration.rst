@@ -786,7 +786,7 @@ two can be released in either order.
 * While ``rst_n`` is low, and for the first two rising edges of ``clk`` after
   it rises, no event is taken and no verdict is given.
 * The core reset then starts the initialization sweep, which writes zero rows
-  into all ten macros and takes 2,048 cycles (2.54 us at 805.66 MHz) with
+  into all ten macros and takes 2,048 cycles (2.54 us at 805.66 MHz, 2.34 us at 876.56 MHz) with
   ``event_ready`` low. An event offered before ``event_ready`` rises is
   answered with reason 17 and touches no table.
 * A register request made while either domain is in reset, or during the

@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 805.66 MHz (1.2412 ns)
+     - core clock, 805.66 MHz (1.2412 ns) in releases 1.0 and 1.1, 876.56 MHz (1.1408 ns) in release 2.0
    * - ``rst_n``
      - in
      - 1
