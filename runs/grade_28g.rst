@@ -35,12 +35,12 @@ sign-off configuration, 1241.2 when unset). Every run below is at 8 threads.
      - 10.9%
      - every check passes (29) but ``record``, which had no row yet; setup +83.3 ps (SS), hold +17.9, +13.5, +10.6 ps (SS, TT, FF); figures recorded into ``signoff.csv`` by a run of the figures' checks with ``--record``
 
-Synthesis at the new period was the largest lever. On 1.0's own layout 34
-setup ends would fail at 1.1408 ns, with the rule counters' ripple increment
-and the row-update loop about 25 ps short. Synthesized for 1.1408 ns, the same
-RTL has 38,439 cells against 1.0's 36,448 (plus the 16 cells of the 1.1 patch),
-and the flow's placement repair meets the period by sizing and threshold swaps
-alone. Neither run needed useful skew, an SLVT budget of its own or a new
+Synthesis at the new period was the lever that closed the grade. R20 took
+1.0's flow and settings unchanged, with only the period moved, and ended
++40.3 ps in the flow and +47.0 ps at sign-off. Synthesized for 1.1408 ns, the
+RTL of release 1.1 has 38,439 cells against 36,448 for 1.0's RTL at
+1.2412 ns, and the flow's placement repair meets the period by sizing and
+threshold swaps alone. Neither run needed useful skew, an SLVT budget of its own or a new
 floorplan. The SLVT share stays at 10.9% of cells against the 28% limit.
 
 Pins
