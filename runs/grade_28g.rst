@@ -38,9 +38,9 @@ sign-off configuration, 1241.2 when unset). Every run below is at 8 threads.
 Synthesis at the new period was the lever that closed the grade. R20 took
 1.0's flow and settings unchanged, with only the period moved, and ended
 +40.3 ps in the flow and +47.0 ps at sign-off. Synthesized for 1.1408 ns, the
-RTL of release 1.1 has 38,439 cells against 36,448 for 1.0's RTL at
-1.2412 ns, and the flow's placement repair meets the period by sizing and
-threshold swaps alone. Neither run needed useful skew, an SLVT budget of its own or a new
+RTL of release 1.1 has 38,439 cells against 37,002 when synthesized for
+1.2412 ns (the ECO's reference netlist), and the flow's placement repair meets
+the period by sizing and threshold swaps alone. Neither run needed useful skew, an SLVT budget of its own or a new
 floorplan. The SLVT share stays at 10.9% of cells against the 28% limit.
 
 Pins
