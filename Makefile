@@ -5,6 +5,7 @@ TOP := exposure_bank
 # grade in build/28g, with its settings on top of the common ones.
 GRADE ?=
 GRADE_FILES :=
+GRADE_WORDS :=
 SYNTH_PREREQ :=
 GRADE_FLOORPLAN_INPUTS :=
 ifneq ($(GRADE),)
@@ -51,7 +52,7 @@ synth: $(NETLIST)
 
 $(SYNTH_DIR)/stamps/synth.sha: $(SYNTH_PREREQ) FORCE
 	@test -f $(DESIGN_JSON) || { echo "no $(DESIGN_JSON)"; exit 1; }
-	@$(PYTHON) scripts/stamp.py $@ $(DESIGN_JSON) $(RTL_FILES) $(SDC) flow/kit.mk $(TOOL_FILES) $(GRADE_FILES)
+	@$(PYTHON) scripts/stamp.py $@ $(DESIGN_JSON) $(RTL_FILES) $(SDC) flow/kit.mk $(TOOL_FILES) $(GRADE_FILES) $(GRADE_WORDS)
 
 $(NETLIST): $(SYNTH_DIR)/stamps/synth.sha
 	@mkdir -p $(SYNTH_DIR)
@@ -77,7 +78,7 @@ STAGE_INPUTS_eco := $(FLOW_DIR)/route.odb flow/eco.tcl
 
 .SECONDEXPANSION:
 $(STAMPS)/%.sha: $$(STAGE_INPUTS_$$*) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAGE_INPUTS_$*) $(FLOW_COMMON) "=$(CORNERS_$*)"
+	@$(PYTHON) scripts/stamp.py $@ $(STAGE_INPUTS_$*) $(FLOW_COMMON) $(GRADE_WORDS) "=$(CORNERS_$*)"
 
 # The clock tree and later stages time hold at every corner that sign-off times.
 CORNERS_floorplan := slow

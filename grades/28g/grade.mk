@@ -16,7 +16,8 @@ export CORE_PERIOD_PS := 1140.8
 export FLOW_GRADE_SETTINGS := grades/28g/settings.tcl
 
 # The stamps of synthesis and each stage follow the grade's settings and period.
-GRADE_FILES := $(FLOW_GRADE_SETTINGS) =CORE_PERIOD_PS=$(CORE_PERIOD_PS)
+GRADE_FILES := $(FLOW_GRADE_SETTINGS)
+GRADE_WORDS := =CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 
 # The pins are copied from the 805.66 MHz floorplan, which its own make builds. FLOW_DIR is exported, so the
 # inner make is told where that floorplan lives.
