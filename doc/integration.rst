@@ -48,7 +48,8 @@ either grade fits the same place in the chip. The port budgets are the same in
 ps, which at the shorter period leaves the chip less of each cycle on its side
 of the ports.
 
-Figures for this grade come from its sign-off run R21 and its view checks.
+Figures for this grade come from its sign-off run R21 and its view checks,
+which the release run R22 repeated on the same layout.
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,114 @@ A release is named by its commit. Its release run rebuilt it from a clean clone 
      - R19
    * - 2.0
      - 876.56 MHz
-     - not yet released
-     - not yet run
+     - f6ecd14
+     - R22
+
+Release 2.0 (R22)
+-----------------
+
+Run R22 is the release run of release 2.0. It was made on a clean clone of commit f6ecd14 with an empty
+``build/`` folder, by one command at the pinned 8 threads::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+That rebuilt release 1.0 from synthesis to its views and ran its whole sign-off with the release bars, its own
+checks and its view checks, then the release 1.1 ECO on the routed 1.0 database with the same, and then the
+876.56 MHz grade from synthesis of the patched RTL to its views, with its whole sign-off under the release
+bars, every own check and every view check. It took 112.9 minutes and exited 0.
+
+A first attempt on commit da87624 passed release 1.0 and the ECO, and then stopped before the grade's
+views, because the grade's make file had put the period's stamp word among the views' file prerequisites::
+
+    make[2]: *** No rule to make target 'build/28g/views/slow.done', needed by 'standalone-sdc'.  Stop.
+
+Commit f6ecd14 keeps that word in the stamps alone, and R22 started again from an empty build folder.
+
+Releases 1.0 and 1.1, rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's synthesized netlist and final DEF equal R15's byte for byte, and the ECO's final DEF equals
+R18's::
+
+    c684f97a50de132eb757658f2f09393c0a2272fc93eb8caf2ba87a312e312a26  synth/exposure_bank.v (R15, R19, R22)
+    7d771dda9440b559fcb91e1c7ed01062f351a7382cdf77a7b520ca1d09728f54  flow/final.def (R15, R19, R22)
+    ab57c198e45c6e83c7bf62facc8f64b0ae50c2f6dc25de966e677cd474db8812  eco/flow/final.def (R18, R19, R22)
+
+Both sign-offs repeated R19's, with every figure as in R19::
+
+    SIGNOFF PASS exposure_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS exposure_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check and view check passed on both. The DRC window statement is no longer part of the ECO's
+checks (ECO run record, DRC windows).
+
+The 876.56 MHz grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's flow rebuilt R21's layout: its final DEF equals R21's (``f95e5402...2d2999``). Its sign-off,
+with the release bars, compared its figures with the record made from R21::
+
+    PASS  frozen       3 of 3 items passed, 195 s
+    PASS  electrical   13 of 13 items passed, 213 s
+    PASS  slack        45 of 45 items passed, 218 s
+    PASS  ir           2 of 2 items passed, 784 s
+    PASS  drc          3 of 3 items passed, 1254 s
+            note: the deck ran on 125 of the die's 621 windows; --seed draws others
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS exposure_bank_28g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 1.1
+   * - setup slack, func SS, TT, FF
+     - +83.3, +338.8, +400.8 ps at 1.1408 ns
+     - +60.0 ps at SS, at 1.2412 ns
+   * - hold slack, SS, TT, FF
+     - +17.9, +13.5, +10.6 ps
+     - +18.6, +10.1, +8.7 ps
+   * - placed cells, registers
+     - 50,237, 7,480
+     - 48,109, 7,480
+   * - SLVT share
+     - 10.9%
+     - 7.1%
+   * - power at SS, static IR drop
+     - 45.61 mW, 1.93%
+     - 43.08 mW, 1.37%
+   * - clock skew, mean clock arrival at SS
+     - 28.3 ps, 293.1 ps
+     - 28.8 ps, 281.8 ps (1.0's tree, R15)
+   * - coverage, mutants
+     - 99.7%, 99.1%; 27 of 30, 19 of 20
+     - 99.7%, 99.1%; 27 of 30, 19 of 20
+
+Every own check passed on the grade's layout: trunk share 99.6% on ``clk`` and 99.8% on ``reg_clk``, SLVT
+10.9%, the floorplan with 1.0's pins, scan shift through all 16 chains, four-state on the patched RTL and the
+grade's routed netlist, and the grade rules. Every view check passed on its views, each refusing its bad
+inputs. The views of release 2.0, from ``build/28g/views``::
+
+    commit f6ecd14b87416e71b5acd323ffab9106c505fc87
+    4f543c2c57b70792710d7af21393ff13c4ed3fef91753b2130d8d52e1e83fc9a  exposure_bank.gds
+    8b93e250aeb443552954f76b9afd95b87566c3553aa96695a32ff5b3709dd97f  exposure_bank.lef
+    c0117952e2cdbe785c0a7d7e555b10527eedb44d0c003e73357f41b59de40fed  exposure_bank.v
+    6af31f75fcebf019d151038d8134866a1676a1d654222b549a0ac4aac189b4da  exposure_bank_func_slow.sdc
+    e1e2f36921295fdafaa1bc134c118b61ec1784617bae3b39ed59f99dd6362394  exposure_bank_func_typical.sdc
+    d9e8cfa8057ef8a526d3a7d8d89186a47a37f7c723add03688bf783aed408bb9  exposure_bank_func_fast.sdc
+    12723db30c5afef5779a476042ec6be926f13c60e141b65194a759c52eed39d5  exposure_bank_shift_slow.sdc
+    aced77242b87fa791ebeb0953437681d1f969882d7491ccfad939126bd204946  exposure_bank_shift_typical.sdc
+    b1d52e96557f2a83403f8a9a3db3b24ca8dd243fa4defb7080ed2de1d392ae46  exposure_bank_shift_fast.sdc
+    dad744241255c4af157e397a7de2aa544238d136d16691891a6d7bd4e037e8c7  exposure_bank_slow.lib
+    6e35acf14ec54dd1c90649d06cf4f35d88bd50c6f3caad79526d24a1d5b6912a  exposure_bank_slow.spef
+    fe37b97767e515e6c46d8893af5ea76f06735e3912513d640d966b0f7abfa96a  exposure_bank_fast.lib
+    d25080e031e49923a93f275251d756c8bf1445e372e1a4fbb9784d89ffffa1f0  exposure_bank_fast.spef
+
+The abstract has 1.0's outline and pins (``make GRADE=28g views-lef``). The standalone constraints carry
+the grade's period of 1140.8 ps, the grade's rules and the budgets counted from the register nearest the
+mean clock arrival of the grade's layout.
+
 
 Release 1.1 (R19)
 -----------------

@@ -245,6 +245,17 @@ the core clock that the run was built for.
      - 0
      - 50,237
      - 6,951 um2
+   * - R22
+     - 876.56 MHz
+     - release run: R21 rebuilt from a clean clone by ``make signoff``, with releases 1.0 and 1.1
+     - ECO
+     - +67.8 ps
+     - 0
+     - +11.3 ps
+     - 203 on 204 edges
+     - 0
+     - 50,237
+     - 6,951 um2
 
 R16 to R18 start from R15's routed database and run the release 1.1 patch stages (``make eco-layout``).
 Their global routes are incremental or cover the changed nets alone, and report no overflow. The ECO run
@@ -253,7 +264,8 @@ figures into ``signoff.csv``.
 
 R20 and R21 build the 876.56 MHz grade from synthesis with ``make GRADE=28g`` (the grade's run record).
 R20's sign-off failed on its pins and one transition, and R21's whole sign-off passed every check but the
-record, whose rows a run of the figures' checks with ``--record`` then wrote.
+record, whose rows a run of the figures' checks with ``--record`` then wrote. R22 is the release run of
+release 2.0, which rebuilt R15's and R18's layouts and R21's byte for byte (record of the release runs).
 
 R1's ECO timed its routed design without wires, because the extraction never reached the timer.
 R1's cell area was not printed by the flow of that time, and its log was not kept, so it cannot be given.
@@ -281,9 +293,9 @@ Each run that decided something has a record in this folder:
 - Sign-off checks on the routed design (R7, R8, R10, R11)
 - The whole sign-off run (R11, R12)
 - Hold at every corner (R12, R13)
-- The release run (R15)
 - Release 1.1 ECO: firm-wide kill (R16, R17, R18)
 - The 876.56 MHz grade (R20, R21)
+- The release runs (R15, R19, R22)
 
 Cells by stage
 --------------
