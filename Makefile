@@ -300,3 +300,4 @@ include tests/views.mk
 include tests/spares.mk
 include eco/eco.mk
 include eco/cases.mk
+include eco22/sources.mk

@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 805.66 MHz (1.2412 ns) in releases 1.0 and 1.1, 876.56 MHz (1.1408 ns) in releases 2.0 and 2.1
+     - core clock, 805.66 MHz (1.2412 ns) in releases 1.0 and 1.1, 876.56 MHz (1.1408 ns) in releases 2.0 to 2.2
    * - ``rst_n``
      - in
      - 1
@@ -499,9 +499,9 @@ port reset changes none.
      - bit j kills account 32w + j (w = 0 to 15)
    * - 0x0210
      - ``KILL_ALL``
-     - RW
-     - 0
-     - [0] rejects every new order of every account (release 1.1)
+     - RW, [1] R
+     - 0 in releases 1.1 to 2.1, 1 from release 2.2
+     - [0] rejects every new order of every account (release 1.1), [1] error kill (release 2.2)
 
 The table codes in ``INJECT`` and ``ERROR_CAPTURE`` are 0 account state, 1
 account limits, 2 position sets and 3 symbol rows. The address in
@@ -527,6 +527,54 @@ and clearing one leaves the other in force.
 In release 1.0, 0x0210 was an unmapped address, which read as zero and ignored
 writes. It is now ``KILL_ALL``, so software written for release 1.0 must not
 write 0x0210.
+
+Fail-closed kill (release 2.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From release 2.2 the block stops new orders by itself when it comes out of a
+core reset and when it reads a table word that it can't correct.
+
+.. list-table:: ``KILL_ALL`` from release 2.2
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - reset
+     - contents
+   * - [0]
+     - kill
+     - RW
+     - 1
+     - rejects every new order of every account, as in release 1.1
+   * - [1]
+     - error kill
+     - R
+     - 0
+     - set with [0] by an uncorrectable read, cleared by any write to ``KILL_ALL``
+
+A core reset sets [0] and clears [1], so after the sweep every new order is
+rejected with reason 20, unless 17, 18 or 19 applies, until software writes 0.
+Software therefore loads limits and prices after the sweep and then clears
+``KILL_ALL``. A register port reset changes neither bit.
+
+Every uncorrectable read that ``UNCORRECTABLE_COUNT`` counts sets [0] and [1]:
+an event's read of its state row, limit row, either way of its position set or
+its symbol row, also when the hazard window then replaces the row and when the
+event itself ignores the error (an ack on a bad limit row, for example). A
+repair's read of the row it replaces sets nothing, and neither does a corrected
+read. A row left poisoned sets both bits again at its next read, so software
+repairs or reloads the row before it clears ``KILL_ALL``.
+
+An event that reads a bad word and is sampled at edge n sets both bits at edge
+n + 6. The first event that the kill rejects is a new order sampled at edge
+n + 5. The event at edge n and those sampled at edges n + 2 to n + 4 are
+answered as in release 2.1.
+
+A write sets [0] to ``wdata[0]`` and clears [1]. A write and an uncorrectable
+read that reach ``KILL_ALL`` in the same core cycle leave both bits set. A
+write of 1 therefore keeps the kill and clears the error kill, and a read of
+3 means that an error has set the kill since the last write.
 
 Register port handshake
 -----------------------
@@ -559,6 +607,9 @@ also when the hazard window then replaces the row. When one event reads
 several uncorrectable codewords, ``ERROR_CAPTURE`` takes the first in the
 order state, limits, positions, symbols. Reads made by a repair command are
 neither counted nor captured.
+
+From release 2.2 every uncorrectable read that is counted also sets
+``KILL_ALL`` (Firm-wide kill).
 
 Account state and position rows are written back after every event that read
 them, so a corrected row is scrubbed. A corrected limit or symbol row is
@@ -600,12 +651,28 @@ Where requests meet
      - events sampled after ``reg_ack`` rises use the new value, events sampled before ``reg_req`` rises use the old value, and the order of those between is free
    * - a kill and an order already in flight
      - as above: an order sampled before the kill's ``reg_ack`` may pass
-   * - an event and a write of ``KILL_ALL`` (release 1.1)
+   * - an event and a write of ``KILL_ALL`` (releases 1.1 to 2.1)
      - as for ``KILL``: events sampled after ``reg_ack`` rises use the new value, events sampled before ``reg_req`` rises use the old value, and the order of those between is free
-   * - ``KILL_ALL`` and the ``KILL`` bit of an order's account (release 1.1)
+   * - ``KILL_ALL`` and the ``KILL`` bit of an order's account (releases 1.1 to 2.1)
      - the order is killed while either is set, and a write of one leaves the other as it is
-   * - either reset and ``KILL_ALL`` (release 1.1)
+   * - either reset and ``KILL_ALL`` (releases 1.1 to 2.1)
      - a core reset clears it with every other register, and a register port reset leaves it as it is
+   * - an event and a write of ``KILL_ALL``, or ``KILL_ALL`` and the ``KILL`` bit of an order's account, with no uncorrectable read (release 2.2)
+     - as in releases 1.1 to 2.1
+   * - an uncorrectable read by an event sampled at edge n, and later events (release 2.2)
+     - both bits of ``KILL_ALL`` are set at edge n + 6, new orders sampled at edge n + 5 or later are rejected with 20 unless 17, 18 or 19 applies, and events sampled at edges n + 2 to n + 4 are answered as without the error
+   * - an uncorrectable read and a write of ``KILL_ALL`` (release 2.2)
+     - errors of events sampled before ``reg_req`` rises come before the write, errors of events sampled after ``reg_ack`` rises come after it, and the order of those between is free. An event sampled between the two can therefore set [0] and [1] again after ``reg_ack`` of a write of 0 has risen, and a new order sampled five cycles after any event that reads a bad word is rejected with 20 whatever the write
+   * - an uncorrectable read and a write of ``KILL_ALL`` in the same core cycle (release 2.2)
+     - the read wins, and both bits are set
+   * - an uncorrectable read and a core reset (release 2.2)
+     - the reset sets [0] and clears [1], also when an event that read a bad word is in flight, so ``KILL_ALL`` reads 1 after the sweep
+   * - an uncorrectable read and a register port reset (release 2.2)
+     - the read sets both bits as usual, and the reset changes neither
+   * - a poisoned row and a write of 0 to ``KILL_ALL`` (release 2.2)
+     - the next event that reads the row sets both bits again, until the row is repaired or reloaded, and the repair's own read sets nothing
+   * - a write of 0 to ``KILL_ALL`` that a core reset meets (release 2.2)
+     - as in Resets: when ``reg_ack`` rises after ``event_ready``, the write that the core had completed before the reset is made again after the sweep and releases the kill that the reset set, with no write after the reset. When ``reg_ack`` rises before ``rst_n`` falls or while it is low, the kill stays set, and in between either can happen
    * - an event and ``REPAIR_COMMIT`` on the same row
      - the repair is ordered with events: events sampled after ``reg_ack`` rises see the repaired row, earlier events are applied before it, and no update is lost
    * - a scrub or poison write-back and a commit to the same limit or symbol row
@@ -631,6 +698,7 @@ While ``rst_n`` is low, and for the first two rising edges of ``clk`` after it
 rises, no event is taken and no verdict is given. A core reset discards the
 events in flight without verdicts, clears every register of the map, the kill
 bits, counters and the hazard window, and starts the initialization sweep.
+From release 2.2 it sets ``KILL_ALL`` [0] instead of clearing it.
 The sweep writes zero rows with their check bits into all tables and takes
 2,048 cycles, with ``event_ready`` low. An event sampled while ``event_ready``
 is low is answered with reason 17 at the normal latency and touches no table.

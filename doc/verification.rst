@@ -478,3 +478,270 @@ spare flops included (7,588 scan flops in 16 chains, none wrong), and
 ``make spare-reach-fails`` shows the check refusing a hand-written placement
 with a gate 45 um from every cluster and a ``reg_clk`` register whose only
 spare flop is far away.
+
+Release 2.2
+-----------
+
+Release 2.2 makes ``KILL_ALL`` fail closed (interface note, Fail-closed kill):
+a core reset sets it, and every counted uncorrectable read sets it together
+with its new error bit. The RTL, testbench, model and case generator of
+release 1.1 stay as they are. The patches in ``eco22/`` are applied after
+those in ``eco/`` to a copy under ``build/eco22/src`` (``make eco22-src``),
+and ``make eco22-cases`` runs the patched model's self-test and writes the
+cases beside that copy:
+
+* ``eco22/rtl.patch`` adds the error bit and the error input to ``KILL_ALL``
+  in ``reg_map``
+* ``eco22/model.patch`` gives the model the new reset value, the error bit and
+  the kill that an uncorrectable read sets five cycles later in event time,
+  with two new self-tests and one changed for the reset value (16 in all),
+  and gives the generator the patched and the new cases
+* ``eco22/tb.patch`` makes the testbench read its cases from
+  ``build/eco22/src/tests/cases``, and lets linked events follow the value
+  that a read free to give either value gave
+
+``signoff/exposure_bank_28s_eco.toml`` runs the function checks on that copy
+through ``eco22/design.json``, which has two more runs, ``kill_errors`` and
+``kill_races``.
+
+Where the kill takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``table_access`` registers ``capture_valid`` at edge 5 of the event that read
+the bad word, with the increment of ``UNCORRECTABLE_COUNT``, and ``KILL_ALL``
+takes it at edge 6. The index stage of an event sampled at edge k registers
+the kill bit at edge k + 2, so the first event that sees the error is sampled
+five cycles after the one that read the bad word. The model's distance is
+``ERROR_KILL_DISTANCE`` (5). We checked it in the simulator with the cases
+generated at distances of 4, 5 and 6, in a scratch copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - ``kill_errors``
+     - ``kill_races``
+     - ``workload``
+   * - 4
+     - 24 mismatches
+     - 419 mismatches
+     - 3 mismatches
+   * - 5
+     - passes
+     - passes
+     - passes
+   * - 6
+     - 16 mismatches
+     - 7 mismatches
+     - passes
+
+The workload's events come every two cycles, so it can't tell 5 from 6.
+
+Outside the request, a write of ``KILL_ALL`` and an error meet in a fixed
+order. ``reg_req`` rises at least 5 ns before the ``reg_clk`` edge that takes
+it (the port's budget), which is more than four core periods at either clock.
+The first synchronizer flop therefore takes the request at least five edges
+after any event sampled before ``reg_req`` rose, and ``KILL_ALL`` changes
+three edges later, at edge 8 of that event or after. The event's error lands
+at edge 6.
+
+Patched cases
+~~~~~~~~~~~~~
+
+Every case that trades after a sweep, or after a repair or reload of a row
+that read as uncorrectable, now writes 0 to ``KILL_ALL`` first. The case
+start writes it after the sweep, so every run begins released. ``ecc`` writes
+it in six places, after its repairs and reloads and before the probes of
+``poison_check_bit_flip``. ``reset_core`` writes it before
+``window_cleared``, at the start of ``firm_kill_cleared`` and after that
+case's own sweep, and ``init`` after its two sweeps. ``config_cleared`` reads
+``KILL_ALL`` as 1 among the reset values.
+
+We compared the listings of the 1.1 and 2.2 generators event by event for
+the eight runs other than the workload. Every verdict and every read is the
+same apart from the added writes, the new read in ``config_cleared``, the
+read in ``firm_kill_cleared``, which now finds 1, and the read in
+``firm_kill_repair``, which now finds 3 after its double error, and the new
+cases at the end of ``reset_core`` and ``reset_reg``. The workload
+gains errors and three releases, which draw from its random stream, so its
+later events differ.
+
+New cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - covers
+   * - ``kill_errors``
+     - ``error_kills_each_table``
+     - A double error in the state row of account 90, the limit row of
+       account 91, way 0 and then way 1 of one position set, and symbol row
+       812. For each, nine trains start with an event that reads the bad
+       word (an order or ack on the row, 19, or an ack that ignores a bad
+       limit or symbol row, 22) and follow with orders on account 84 at
+       distances 2 to 7, and 3 and 5, 4 and 6, 2, 4 and 6. Orders at 5 or
+       more get 20 and those before pass. ``KILL_ALL`` reads 3 after each
+       train, and ``REASON_COUNT`` 20, ``UNCORRECTABLE_COUNT`` and
+       ``ERROR_CAPTURE`` are read per table. A write of 1 reads back 1 and a
+       write of 0 reads back 0. The poisoned row sets 3 again after the
+       release, and after its repair or reload it passes and kills nothing.
+   * - ``kill_errors``
+     - ``window_replaced_read_kills``
+     - A state row and a position set damaged by one event and read by the
+       next at a gap of 7, where the window replaces the bad word: the verdict
+       is clean, the read counts, and the order five cycles later gets 20. At
+       a gap of 4 the read takes the SRAM word before the write-back, counts
+       nothing and kills nothing.
+   * - ``kill_errors``
+     - ``corrected_reads_do_not_kill``
+     - Single errors in each of the four tables: the order five cycles after
+       each corrected read passes, and ``KILL_ALL`` reads 0.
+   * - ``kill_errors``
+     - ``repair_reads_do_not_kill``
+     - A way repair reads a set whose other way is poisoned, and a state
+       repair reads a poisoned row. Neither counts nor kills. The way left
+       poisoned kills at the next event, and after its own repair nothing
+       does.
+   * - ``kill_races``
+     - ``kill_races``
+     - The state row of account 130 is poisoned. A write of 0 to
+       ``KILL_ALL`` is posted at each of the eight core cycles of the
+       ``reg_clk`` period, with an ack on the row 1 to 52 cycles after the
+       post, and a write of 1 at two phases every third cycle, 452 rounds
+       in all. The ack is the racing event and the read of ``KILL_ALL``
+       after the write names the written value and 3. The order on another
+       account five cycles after each ack must get 20. In every fourth round
+       a linked order and its cancel follow the value that the read gave.
+   * - ``reset_core``
+     - ``fail_closed_after_reset``
+     - An error sets 3, and a core reset comes in mid-traffic. After the
+       sweep ``KILL_ALL`` reads 1, and with no write new orders on accounts 0,
+       73, 146, 219, 292, 365, 438 and 511 get 20 on zeroed and on loaded
+       limits. Acks, fills and cancels on rows loaded through
+       ``REPAIR_COMMIT`` pass. After a write of 0 the orders pass, and probes
+       read the accumulators back.
+   * - ``reset_core``
+     - ``error_meets_core_reset``
+     - A core reset 0 to 8 cycles after an ack reads a poisoned row, before
+       and after its error lands. ``KILL_ALL`` reads 1 after each sweep.
+   * - ``reset_core``
+     - ``kill_release_meets_reset``
+     - 16 rounds of ``reset_meets_register_write`` with a write of 0 to
+       ``KILL_ALL``. The read after the sweep names 1 and 0, chosen by when
+       ``reg_ack`` rose, and a linked order gets 20 or fails rule 1 on the
+       zeroed limits.
+   * - ``reset_reg``
+     - ``error_kill_kept``
+     - Register port resets alone, in the middle of a read of ``KILL_ALL``,
+       and in mid-traffic keep 3. An ack on a poisoned row during a port reset
+       kills the order five cycles later and not the one at three. After a
+       core reset, a port reset keeps 1.
+   * - ``workload``
+     - errors and releases
+     - A poisoned state row is read at events 500, 1,700 and 2,700, and each
+       kill is released 150 events later as ``toggle_kill_all`` does, with
+       60 acks, fills and cancels racing the write.
+
+We also played the cases against release 1.1's RTL in the simulator. Six runs
+fail there: ``workload`` (244 mismatches), ``regport`` (1), ``reset_core``
+(52), ``reset_reg`` (16), ``kill_errors`` (97) and ``kill_races`` (533).
+
+Results
+~~~~~~~
+
+From the function checks on the working tree with the patches above
+(``signoff run signoff/exposure_bank_28s_eco.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/h1-function``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.1 (R18)
+     - release 2.2
+   * - lock
+     - passes
+     - passes
+   * - design
+     - passes
+     - passes, 11 runs
+   * - bench
+     - 9 runs pass in 2.8 s of RTL simulation, latency 7 cycles, 500.0 events
+       per thousand cycles
+     - 11 runs pass in 3.8 s of RTL simulation, latency 7 cycles, 500.0
+       events per thousand cycles
+   * - coverage
+     - 99.7% of lines (640 of 642) and 99.1% of branches (225 of 227)
+     - 99.7% of lines (646 of 648) and 99.1% of branches (226 of 228)
+   * - mutants
+     - 27 of 30 caught, and 19 of 20 in control logic
+     - 27 of 30 caught, and 19 of 20 in control logic
+
+The runs printed these race counts:
+
+* ``kill_races`` classed 26 acks before the request, 344 between and 82
+  after the acknowledge. Of the reads after an ack between, 12 gave the
+  written value and 332 gave 3.
+* ``reset_core`` counted 39 accesses made once, 18 made again and 14 either
+  way. Before ``kill_release_meets_reset`` was added the run counted 32, 13
+  and 11 in a scratch run, so the write of 0 was made again after the sweep,
+  and released the kill, in five of its rounds.
+* ``workload`` kept 500.0 events per thousand cycles and 7 cycles of latency
+  with the three errors and seven writes of ``KILL_ALL`` in its traffic.
+
+In a scratch copy of ``reg_map`` with a display, we counted 9 cycles of
+``kill_races`` in which an error and the write of ``KILL_ALL`` reach the
+register together, where the register map's assertion holds that both bits
+are set, and 69 errors that set the kill while ``reg_ack`` of a write of 0 was
+high.
+
+The survivors are the four of release 1.1, for the reasons given under
+Survivors and gaps:
+
+* ``u_table_access.state_enable[0]`` stuck at 1 (``table_access.sv`` line 429
+  of the patched copy)
+* the reset term of ``u_table_access.position_enable`` stuck at 1 (line 443)
+* the enable of the clock gate of ``u_reg_map.g_counter[0]`` stuck at 1
+  (``reg_map.sv`` line 433)
+* ``count_q != '1`` stuck at 1 in the rule unit ``g_rule[5]``
+  (``rule_unit.sv`` line 36)
+
+None of the 30 drawn mutants, nor of the 20 in control logic, lies in the
+logic that ``eco22/rtl.patch`` adds. We therefore planted seven faults in it
+by hand, in a scratch copy of the patched RTL without the new assertion, and
+played all eleven runs in the simulator. Each fault failed at least one run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+   * - ``capture_valid`` left out of the clock gate's enable
+     - ``workload``, ``regport``, ``reset_core``, ``reset_reg``,
+       ``kill_errors``, ``kill_races``
+   * - an error sets [1] and leaves [0]
+     - ``workload``, ``reset_core``, ``reset_reg``, ``kill_errors``,
+       ``kill_races``
+   * - a core reset clears [0]
+     - ``reset_core``, ``reset_reg``
+   * - a core reset leaves [1]
+     - ``reset_core``, ``reset_reg``
+   * - a write leaves [1]
+     - ``regport``, ``kill_errors``, ``kill_races``
+   * - [1] reads as zero
+     - ``regport``, ``reset_core``, ``reset_reg``, ``kill_errors``,
+       ``kill_races``
+   * - a write wins over an error in the same cycle
+     - ``kill_races``, with 9 mismatches, one at each meeting
+
+At the ports the last fault shows only in the order five cycles after the
+ack. The assertion checks the choice in every run on the RTL.
+
+Not run for release 2.2: gate-level simulation, equivalence, the four-state
+and scan shift simulations and every layout check, because the metal fix's
+layout and netlist are not part of these checks. The time of the CI function
+checks with the two new runs was not measured on a clean clone. The five
+checks of this run took 3.5 minutes with four jobs.

@@ -4,7 +4,8 @@
 # Each step runs even when an earlier one failed; the last line counts them, and any failure fails the run.
 CI_JOBS ?= 8
 CI_STEPS := model-self-test function-checks eco-function-checks ci-flow check-floorplan-fails four-state four-state-fails \
-	grade-rules grade-rules-fails scan-shift scan-shift-fails trunk-share-fails slvt-share-fails base-ci-flow spare-reach-fails
+	grade-rules grade-rules-fails scan-shift scan-shift-fails trunk-share-fails slvt-share-fails base-ci-flow spare-reach-fails \
+	eco22-function-checks
 
 model-self-test:
 	$(PYTHON) model/exposure_model.py
