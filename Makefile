@@ -301,3 +301,4 @@ include tests/spares.mk
 include eco/eco.mk
 include eco/cases.mk
 include eco22/sources.mk
+include tests/masks.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 
@@ -14,6 +15,9 @@ COMPONENT_OPTIONS = {"SOURCE", "WEIGHT", "REGION", "EEQMASTER", "PROPERTY", "HAL
                      "GENERATE"}
 STATEMENT = re.compile(r"\s*-\s")
 FIRST_OPTION = re.compile(r"\s\+\s")
+DEF_TO_DATABASE = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FE": "MYR90",
+                   "FW": "MXR90"}
+MAP_COLUMNS = ["instance", "cell", "x_um", "y_um", "orient", "cluster", "use"]
 TRACE_STEPS = 64
 CHUNK = 8192
 
@@ -113,6 +117,7 @@ def read_components(text, path, masters, units):
         raise Refused(f"{path} declares {declared} components and lists {len(entries)}")
 
     components = {}
+    places = {}
     for statement in entries:
         words = statement.split()
         if len(words) < 3:
@@ -157,7 +162,8 @@ def read_components(text, path, masters, units):
         if orientation in TURNED:
             width, height = height, width
         components[name] = (master, x / units + width / 2, y / units + height / 2)
-    return components
+        places[name] = place
+    return components, places
 
 
 # Only the connections ahead of the first option are read, because routed wiring follows it and its points
@@ -171,6 +177,7 @@ def read_nets(text, path, masters, components):
     ports = {}
     drivers = {}
     pin_net = {}
+    members = {}
     for statement in entries:
         cut = FIRST_OPTION.search(statement)
         words = (statement[:cut.start()] if cut else statement).split()
@@ -182,6 +189,7 @@ def read_nets(text, path, masters, components):
             opening, owner, pin, closing = connections[index:index + 4]
             if opening != "(" or closing != ")" or owner == "*":
                 raise Refused(f"{path}: cannot parse '{excerpt(statement)}' in NETS")
+            members.setdefault(net, []).append((owner, pin))
             if owner == "PIN":
                 ports.setdefault(net, []).append(pin)
                 continue
@@ -197,7 +205,7 @@ def read_nets(text, path, masters, components):
                 if (owner, pin) in pin_net:
                     raise Refused(f"{owner} {pin} is on two nets, {pin_net[(owner, pin)]} and {net}")
                 pin_net[(owner, pin)] = net
-    return ports, drivers, pin_net
+    return ports, drivers, pin_net, members
 
 
 # CLOCK DOMAINS
@@ -303,19 +311,125 @@ def read_design(def_file, lef_files):
     units = re.search(r"^[ \t]*UNITS[ \t]+DISTANCE[ \t]+MICRONS[ \t]+(\d+)[ \t]*;", text, re.M)
     if units is None:
         raise Refused(f"{def_file} has no UNITS DISTANCE MICRONS")
-    components = read_components(text, def_file, masters, int(units.group(1)))
-    ports, drivers, pin_net = read_nets(text, def_file, masters, components)
-    return masters, components, Tracer(masters, components, ports, drivers, pin_net)
+    units = int(units.group(1))
+    components, places = read_components(text, def_file, masters, units)
+    ports, drivers, pin_net, members = read_nets(text, def_file, masters, components)
+    layout = {"units": units, "places": places, "drivers": drivers, "members": members}
+    return masters, components, layout, Tracer(masters, components, ports, drivers, pin_net)
 
 
 def is_register(pins):
     return "CLK" in pins and "GCLK" not in pins
 
 
+# SPARE MAP
+def read_map(path):
+    try:
+        with open(path, newline="") as stream:
+            lines = [line for line in stream if not line.startswith("#")]
+    except OSError as error:
+        raise Refused(f"cannot read spare map {path} ({error.strerror})")
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != MAP_COLUMNS:
+        raise Refused(f"{path} does not start with the columns {','.join(MAP_COLUMNS)}")
+    uses = {}
+    places = {}
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(MAP_COLUMNS):
+            raise Refused(f"{path}: row {number} has {len(row)} fields, not {len(MAP_COLUMNS)}")
+        name, cell, x, y, orientation, cluster, use = (field.strip() for field in row)
+        if name in uses:
+            raise Refused(f"{path}: {name} is listed twice")
+        try:
+            places[name] = (cell, float(x), float(y), orientation, cluster)
+        except ValueError:
+            raise Refused(f"{path}: cannot parse the place of {name} ('{x}', '{y}')")
+        uses[name] = use
+    if not uses:
+        raise Refused(f"{path} lists no spare")
+    return uses, places
+
+
+def is_tie_net(net, masters, components, drivers):
+    sources = drivers.get(net, [])
+    if len(sources) != 1:
+        return False
+    pins = masters[components[sources[0]][0]]["pins"]
+    return "INPUT" not in pins.values()
+
+
+# The clock pins, and the scan pins of a flop, are wired on free spares too, so only the other inputs tell a
+# used spare from a free one. A tie cell has no such input. It counts as wired when it drives a cell that is
+# not a spare, and as idle when its output is on no net.
+def map_faults(path, spares, masters, components, layout):
+    uses, rows = read_map(path)
+    faults = []
+    units = layout["units"]
+    for name, (cell, x, y, orientation, cluster) in rows.items():
+        if name not in components:
+            faults.append(f"{name} of the map is not in the DEF")
+            continue
+        if name not in spares:
+            faults.append(f"{name} of the map is not a spare cell")
+            continue
+        master = components[name][0]
+        if cell != master:
+            faults.append(f"{name} is {master} in the DEF and {cell} in the map")
+        place_x, place_y, place_orientation = layout["places"][name]
+        if (round(x * units) != place_x or round(y * units) != place_y
+                or orientation != DEF_TO_DATABASE[place_orientation]):
+            faults.append(f"{name} is at ({place_x / units:.3f}, {place_y / units:.3f}) "
+                          f"{DEF_TO_DATABASE[place_orientation]} in the DEF and at ({x:.3f}, {y:.3f}) {orientation} "
+                          f"in the map")
+        if cluster != f"c{spares[name][0]:02d}":
+            faults.append(f"{name} is in cluster {cluster} in the map")
+        if not uses[name]:
+            faults.append(f"{name} has an empty use in the map")
+    for name in spares:
+        if name not in rows:
+            faults.append(f"spare {name} of the DEF is missing from the map")
+    if faults:
+        return uses, faults
+
+    pin_net = {}
+    for net, connections in layout["members"].items():
+        for owner, pin in connections:
+            if owner in spares:
+                pin_net[(owner, pin)] = net
+    drivers = layout["drivers"]
+    for name in spares:
+        pins = masters[components[name][0]]["pins"]
+        exempt = {"CLK", "SI", "SE"} if is_register(pins) else {"CLK"}
+        inputs = sorted(pin for pin, direction in pins.items() if direction == "INPUT" and pin not in exempt)
+        free = uses[name] == "free"
+        if inputs:
+            loose = [pin for pin in inputs
+                     if not is_tie_net(pin_net.get((name, pin)), masters, components, drivers)]
+            if free and loose:
+                pin = loose[0]
+                net = pin_net.get((name, pin))
+                where_to = f"on net {net}, which no tie cell drives" if net else "on no net"
+                faults.append(f"{name} is marked free but its input {pin} is {where_to}")
+            elif not free and not loose:
+                faults.append(f"{name} is marked used ({uses[name]}) but every input of it is still tied")
+            continue
+        outputs = [pin_net[(name, pin)] for pin, direction in pins.items()
+                   if direction == "OUTPUT" and (name, pin) in pin_net]
+        loads = [(owner, pin) for net in outputs for owner, pin in layout["members"][net]
+                 if owner != name and owner not in spares]
+        if free and loads:
+            owner, pin = loads[0]
+            shown = f"port {pin}" if owner == "PIN" else f"{owner} {pin}"
+            faults.append(f"{name} is marked free but drives {shown}")
+        elif not free and not outputs:
+            faults.append(f"{name} is marked used ({uses[name]}) but its output is on no net")
+    return uses, faults
+
+
 def check(args):
     required = listed(args.types, "--types")
     domains = listed(args.domains, "--domains")
-    masters, components, tracer = read_design(args.def_file, args.lef)
+    masters, components, layout, tracer = read_design(args.def_file, args.lef)
 
     def centres(group):
         return np.array([components[name][1:] for name in group], dtype=float).reshape(-1, 2)
@@ -337,14 +451,33 @@ def check(args):
     if not logic:
         raise Refused(f"{args.def_file} has no logic cell")
 
+    # USED SPARES
+    # A used spare is logic now, but it sits inside its cluster and is left out of the figures altogether.
+    placed = len(spares)
+    if args.map:
+        uses, faults = map_faults(args.map, {name: (number, kind) for name, number, kind in spares}, masters,
+                                  components, layout)
+        if faults:
+            shown = [f"spare map {args.map} does not fit the DEF: {fault}" for fault in faults[:20]]
+            if len(faults) > 20:
+                shown.append(f"spare map {args.map}: {len(faults) - 20} more faults")
+            return shown
+        spares = [spare for spare in spares if uses[spare[0]] == "free"]
+        print(f"spare map: {args.map}, {placed - len(spares)} used, {len(spares)} free")
+        if not spares:
+            raise Refused(f"the map {args.map} leaves no spare free")
+
     logic_at = centres(logic)
     spare_names = [spare[0] for spare in spares]
     spare_at = centres(spare_names)
     cluster_numbers = sorted({spare[1] for spare in spares})
     types = sorted({spare[2] for spare in spares} - {"tie"})
-    print(f"spares: {len(spares)} in {plural(len(cluster_numbers), 'cluster')}, types {' '.join(types)}")
+    counted = f"{len(spares)} free of {placed}" if args.map else f"{len(spares)}"
+    print(f"spares: {counted} in {plural(len(cluster_numbers), 'cluster')}, types {' '.join(types)}")
     print(f"logic cells: {len(logic)}, reach {args.reach:g} um")
-    failures = [f"no cluster holds a spare {kind}" for kind in required if kind not in types]
+    spare_word = "free spare" if args.map else "spare"
+    failures = [f"no cluster holds a {spare_word} {kind}" for kind in required if kind not in types]
+    misses = []
 
     # WHOLE CLUSTERS
     clusters = [spare_at[[k for k, spare in enumerate(spares) if spare[1] == number]] for number in cluster_numbers]
@@ -354,8 +487,8 @@ def check(args):
     print(f"cluster: {distance[worst]:.1f} um from {logic[worst]} at {where(logic_at[worst])} "
           f"to the whole of {cluster}")
     if distance[worst] > args.reach:
-        failures.append(f"{logic[worst]} at {where(logic_at[worst])} is {distance[worst]:.1f} um from the nearest "
-                        f"whole cluster ({cluster}), over {args.reach:g} um")
+        misses.append(f"{logic[worst]} at {where(logic_at[worst])} is {distance[worst]:.1f} um from the nearest "
+                      f"whole cluster ({cluster}), over {args.reach:g} um")
 
     # GATE TYPES
     for kind in types:
@@ -366,8 +499,8 @@ def check(args):
         print(f"{kind}: {distance[worst]:.1f} um from {logic[worst]} at {where(logic_at[worst])} to {spare} "
               f"({plural(len(members), 'spare')})")
         if distance[worst] > args.reach:
-            failures.append(f"{logic[worst]} at {where(logic_at[worst])} is {distance[worst]:.1f} um from the "
-                            f"nearest spare {kind} ({spare}), over {args.reach:g} um")
+            misses.append(f"{logic[worst]} at {where(logic_at[worst])} is {distance[worst]:.1f} um from the "
+                          f"nearest {spare_word} {kind} ({spare}), over {args.reach:g} um")
 
     # CLOCK DOMAINS
     registers = {domain: [] for domain in domains}
@@ -417,9 +550,15 @@ def check(args):
         print(f"domain {domain}: {distance[worst]:.1f} um from {register} at {where(register_at[worst])} to {spare} "
               f"({plural(len(registers[domain]), 'register')}, {plural(len(flops[domain]), 'spare flop')})")
         if distance[worst] > args.reach:
-            failures.append(f"register {register} at {where(register_at[worst])} is {distance[worst]:.1f} um from "
-                            f"the nearest spare flop of {domain} ({spare}), over {args.reach:g} um")
-    return failures
+            misses.append(f"register {register} at {where(register_at[worst])} is {distance[worst]:.1f} um from "
+                          f"the nearest {spare_word} flop of {domain} ({spare}), over {args.reach:g} um")
+
+    # With --figures the distances are a record for the next fix, and only a map or DEF that can't be read fails.
+    if args.figures:
+        for miss in misses:
+            print(f"beyond reach: {miss}")
+        return failures
+    return failures + misses
 
 
 def main():
@@ -429,6 +568,8 @@ def main():
     parser.add_argument("--reach", type=float, default=30.0, help="largest distance in um")
     parser.add_argument("--types", default="", help="spare types that must be present, comma-separated")
     parser.add_argument("--domains", default="clk,reg_clk", help="clock ports, comma-separated")
+    parser.add_argument("--map", help="spare map of a metal fix, with a use column (free or the function served)")
+    parser.add_argument("--figures", action="store_true", help="report distances over the reach without failing")
     args = parser.parse_args()
 
     try:
