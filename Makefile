@@ -276,6 +276,7 @@ signoff:
 	$(MAKE) eco-signoff || { echo "the ECO's sign-off failed"; status=1; }; \
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) SIGNOFF_FLAGS="$(call grade_flags,$(grade))" layout-signoff || \
 		{ echo "the sign-off of grade $(grade) failed"; status=1; };) \
+	$(MAKE) eco22-signoff SIGNOFF_FLAGS="$(call grade_flags,eco22)" || { echo "the sign-off of the 2.2 fix failed"; status=1; }; \
 	exit $$status
 
 # One grade's layout and views, its sign-off and own checks.
@@ -301,4 +302,5 @@ include tests/spares.mk
 include eco/eco.mk
 include eco/cases.mk
 include eco22/sources.mk
+include eco22/eco22.mk
 include tests/masks.mk

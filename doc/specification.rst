@@ -876,3 +876,181 @@ hold repair and the ``scan_en`` tree its design repair. In the base, setup
 repair alone holds ``scan_en`` at 0 (``setup_view``), as the functional mode
 does, so that it works on the paths that sign-off times at the core period.
 
+
+Release 2.2: fail-closed firm-wide kill as a metal fix
+------------------------------------------------------
+
+Release 2.2 changes ``KILL_ALL`` so that the gateway stops taking new orders
+by itself when its own state can't be trusted, and comes out of a core reset
+with new orders stopped. The change is made in metal and vias alone on the
+routed 2.1 base, from its spare cells, because the base layers of the next
+tape-out are made. Ports, latency, throughput, the reason order and every
+other register are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - reset
+     - contents
+   * - [0]
+     - kill
+     - RW
+     - 1 (0 in releases 1.1 to 2.1)
+     - rejects every new order of every account with reason 20
+   * - [1]
+     - error kill
+     - R
+     - 0
+     - set with [0] by an uncorrectable read, cleared by any write
+
+A core reset sets [0] and clears [1]. Every uncorrectable read that
+``UNCORRECTABLE_COUNT`` counts sets both bits. A write sets [0] to
+``wdata[0]`` and clears [1]. An uncorrectable read and a write in the same
+core cycle leave both bits set, so that the kill fails closed, and an
+assertion in the register map holds that choice. A register port reset
+changes neither bit.
+
+RTL
+~~~
+
+The RTL change is ``eco22/rtl.patch``, applied to the copy under
+``build/eco22/src`` after the release 1.1 patches. The error input is
+``capture_valid``, the flag that ``table_access`` registers at edge 5 with
+``UNCORRECTABLE_COUNT``'s increment. It is set exactly when an event's read
+(never a repair's) returned an uncorrectable word, also when the hazard window
+then replaces that row. It joins the enable of ``KILL_ALL``'s clock gate, and
+the new flop ``kill_all_error_q`` sits behind the same gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next state when the gate is enabled
+   * - ``kill_all_q``
+     - ``!reset_n | capture_valid | wdata[0]``
+   * - ``kill_all_error_q``
+     - ``reset_n & capture_valid``
+   * - gate enable
+     - ``(write_start & addr == 0x0210) | capture_valid | !reset_n``
+
+Gate-level design
+~~~~~~~~~~~~~~~~~
+
+The change is made from cluster ``c17`` of the spare map, at (67.9, 130.5) um,
+with an inverter pair of ``c48``, at (100.1, 117.0) um. ``c17`` lies between
+the ``KILL_ALL`` flop and its clock gate at x = 58 um, the read register
+``rdata_hold_q[1]`` at x = 70 um and the address decode at x = 79 to 83 um,
+and has the least Manhattan distance to the pins that the change taps. No
+spare lies within 13 um of the decode, and its gates (``NAND3xp33``,
+``NOR4xp75``, ``HB1xp67`` and the ``SDFHx1`` address flops) read over 100 ps
+of slew when they drive a wire to ``c17``. The change therefore takes the
+address select from the buffer that drove the gate enable west in the base, and
+rebuilds the enable in ``c17``. ``capture_valid`` comes from an ``SDFHx1`` 35 um
+east of ``c17``, so the ``c48`` pair, 5 um from that flop, drives the wire.
+Nets are named as in the base's final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+     - output drives
+   * - ``spare_c48_inv_0``, ``spare_c48_inv_1``
+     - repeater of ``!capture_valid``
+     - ``_07425_`` (``capture_valid`` QN)
+     - ``spare_c17_and3_0``
+   * - ``spare_c17_and3_0``
+     - ``enable_keep = reset_n & !capture_valid``
+     - A ``net91081`` (``reset_n``), B and C the repeater
+     - ``spare_c17_nand2_0``, ``spare_c17_and5_0``, ``spare_c17_xnor2_0``
+   * - ``spare_c17_aoi21_0``
+     - ``write_select_n = !(select & write_start)``
+     - A1 ``net94997`` (``select``), A2 ``net94989`` (``write_start``), B tie
+     - ``spare_c17_and5_0``
+   * - ``spare_c17_and5_0``
+     - ``enable_n = enable_keep & write_select_n``
+     - B ``write_select_n``, A, C, D and E ``enable_keep``
+     - ``spare_c17_inv_1``
+   * - ``spare_c17_inv_1``
+     - ``enable``
+     - ``enable_n``
+     - ENA of ``u_reg_map.u_kill_all_gate.u_icg`` in place of ``net94997``,
+       ``spare_c17_oai21_0``
+   * - ``spare_c17_nand2_0``
+     - ``kill_next = !(enable_keep & !wdata[0])``
+     - ``enable_keep``, ``_02078_`` (``core_wdata_q[0]`` QN)
+     - D of ``u_reg_map.kill_all_q`` in place of ``net92413``
+   * - ``spare_c17_xnor2_0``
+     - ``error_next_n = !(reset_n & capture_valid)``
+     - ``net91081``, ``enable_keep``
+     - ``spare_c17_oai21_0``
+   * - ``spare_c17_oai21_0``
+     - ``error_d = !((enable | !kill_all_error_q) & error_next_n)``
+     - A1 ``enable``, A2 ``spare_c17_flop_1_qn``, B ``error_next_n``
+     - D of ``spare_c17_flop_1`` in place of the tie
+   * - ``spare_c17_flop_1``
+     - ``kill_all_error_q``, QN = ``!kill_all_error_q``
+     - D ``error_d``, CLK, SE and SI as in the base
+     - ``spare_c17_oai21_0``, ``spare_c17_inv_0`` and the next flop's SI
+   * - ``spare_c17_inv_0``
+     - ``kill_all_error_q``
+     - ``spare_c17_flop_1_qn``
+     - ``spare_c17_and4_0``
+   * - ``spare_c17_and4_0``
+     - ``error_read = select & !write & kill_all_error_q``
+     - A ``net94997``, B ``net91049`` (``core_write_q`` QN), C and D
+       ``spare_c17_inv_0``
+     - ``spare_c17_or2_0``
+   * - ``spare_c17_or2_0``
+     - ``rdata[1]`` of the 2.1 read path ``| error_read``
+     - ``_12533_``, ``error_read``
+     - D of ``u_reg_port.rdata_hold_q[1]`` in place of ``_12533_``
+   * - ``spare_c17_tie_0``
+     - logic 0, the cluster's tie
+     - none
+     - A2 of ``_43772_`` and the inputs of the free spares of ``c17``
+
+In the base, the enable of ``KILL_ALL``'s clock gate is ``_43772_``, an
+OAI21 with A1 ``_12243_`` (``addr != 0x0210``), A2 ``!write_start`` and B
+``reset_n``, whose buffer ``load_slew95013`` drives ``net94997`` 26 um west to
+the gate. The fix moves A2 to the tie of ``c17`` and B to ``_12243_``, so
+that the OAI21 gives ``select = addr == 0x0210`` and its buffer carries it to
+``c17``. ``c17`` makes the new enable, ``!reset_n | capture_valid |
+(write_start & addr == 0x0210)``, and its inverter drives the gate's ENA over
+13 um. The clock gate and its clock leaf are untouched.
+
+A gate input that the function does not need shares a net with another input
+of the same gate. The cluster's tie high is not used, because it has no
+connection at all in the base, and sign-off's ``[frozen]`` check counted it as
+an added cell once it drove a net (``cells_added`` 1 in a trial).
+
+Bit [0] keeps its flop. Its new D is ``!reset_n | capture_valid | wdata[0]``,
+so the core reset, which enables the gate, loads a 1. In the base it was
+``reset_n & wdata[0]`` on the net that also feeds bit 0 of every ``KILL`` word,
+which keeps its other loads.
+
+Bit [1] is the spare flop ``spare_c17_flop_1``. It stays on its own clock
+leaf (``clknet_leaf_32_clk``), so no clock net changes. The gate's enable
+becomes a hold term in its D instead: with the enable low, ``reset_n`` is 1 and
+``capture_valid`` 0, so ``error_next_n`` is 1 and D is the flop's own value.
+With the enable high, D is ``reset_n & capture_valid``. The spare keeps its
+place in its scan chain (SI from ``spare_c17_flop_0``, QN into the SI of
+``u_reg_port.ack_q``, SE on the chain's ``scan_en`` net), so the chain lengths
+are the base's. In shift mode its D is not used.
+
+The change moves five existing pins to other nets (A2 and B of ``_43772_``,
+ENA of the clock gate, D of ``kill_all_q`` and D of ``rdata_hold_q[1]``),
+takes seven more existing nets as inputs, and moves 28 spare inputs off the
+ties of the two clusters. It uses 14 spares, the tie of ``c17`` among them.
+
+The 25 nets whose pins change are routed again, on M2 to M5, with every other
+wire held. Five of them (``net92413``, ``_12533_``, ``net94997``,
+``net91049`` and ``net94989``) had wires on M6 in the base, which go with
+their old route, so the fix changes M2 to M6 and V1 to V5 in the GDS. The new
+vias V1 land inside the cells' M1 pins, so the M1 mask keeps the base's shapes,
+although sign-off's ``[frozen]`` check counts those vias on M1. V0, M1, the
+front-end layers, V6 to V9, M7 to M9 and the pad layer are not changed.

@@ -21,7 +21,7 @@ foreach corner $::flow::corners {
         }
     }
 }
-read_def $::flow::dir/patch_routed.def
+read_def $::flow::dir/[expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "patch_routed"}].def
 set_dont_use $::flow::dont_use
 set_dont_touch [get_cells -hierarchical *u_bypass]
 flow::read_constraints
@@ -35,8 +35,11 @@ file copy -force $::flow::reports/route_changed.drc.rpt $::flow::reports/patch.d
 flow::check_routed patch
 
 # FILL
-# The supply connection rules live in the database, not in the DEF, so they are given again for the fill.
-filler_placement $fill_cells
+# The supply connection rules live in the database, not in the DEF, so they are given again for the fill. A
+# metal fix keeps the base's fill.
+if {![info exists ::env(ECO_KEEP_FILL)]} {
+    filler_placement $fill_cells
+}
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

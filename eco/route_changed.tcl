@@ -7,9 +7,11 @@ set_thread_count $::env(FLOW_THREADS)
 foreach lef [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::flow::dir/patch_placed.def
+read_def $::flow::dir/[expr {[info exists ::env(ECO_PLACED)] ? $::env(ECO_PLACED) : "patch_placed"}].def
+foreach settings [expr {[info exists ::env(ECO_SETTINGS)] ? $::env(ECO_SETTINGS) : "eco/settings.tcl"}] {
+    source $settings
+}
 flow::layers
-source eco/settings.tcl
 
 set block [ord::get_db_block]
 set channel [open $::flow::dir/changed_nets.txt]
@@ -91,9 +93,13 @@ proc release_over {iterm} {
 
 set released {}
 set attempt 0
+set resume 0
 while 1 {
     incr attempt
-    global_route -congestion_report_file $::flow::reports/route_changed.congestion.rpt
+    if {!$resume} {
+        global_route -congestion_report_file $::flow::reports/route_changed.congestion.rpt
+    }
+    set resume 0
     utl::teeStringBegin
     set status [catch {detailed_route -output_drc $::flow::reports/route_changed.drc.rpt -droute_end_iter $route_iterations} message]
     set text [utl::teeStringEnd]
@@ -127,8 +133,11 @@ while 1 {
     if {[regexp -all {violation type:} $report] == 0} {
         break
     }
+    # Violations between the routed nets alone are left to a further call, which goes on from their wires.
     if {[llength $names] == 0} {
-        flow::fail "route_changed: violations left between nets that are routed again"
+        puts "route_changed: violations left between nets that are routed again, routing on from their wires"
+        set resume 1
+        continue
     }
     foreach name $names {
         set net [$block findNet $name]

@@ -175,7 +175,7 @@ def compare(args):
             failures.append(f"layer {name} ({shown(number)}) differs in {plural(shapes, 'shape')} ({area:.4f} um2), "
                             f"and the fix may change only {', '.join(allowed) or 'no layer'}")
 
-    lines = [f"# Layers of {args.top} that differ between {args.fixed} and {args.base}.", "layer,gds,shapes,area_um2"]
+    lines = [f"# Layers of {args.top} that differ between {args.fixed} and {args.base}, written by scripts/mask_list.py.", "layer,gds,shapes,area_um2"]
     return failures, lines + rows
 
 

@@ -11,8 +11,8 @@ gds = "build/eco22/flow/exposure_bank.gds"
 [frozen]
 start = "build/28s/flow/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 2.2 is a metal-only fix of the 2.1 base, whose base layers are made; the plan changes M2 to M6 and V1 to V5 only, M6 and V5 because five of the nets that it routes again had wires on M6 in the base"
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 2.2 is a metal-only fix of the 2.1 base, whose base layers are made; the plan changes M1 to M6 and V1 to V5 only (M1 by the new vias V1 alone), M6 and V5 because five of the nets that it routes again had wires on M6 in the base"
 
 # No cell is added, removed, moved or resized, fill included, because the base layers are made.
 [[goal]]
@@ -30,6 +30,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The nets whose pins the fix changes, and the held nets that the router had to route again to reach a spare
+# pin. The held trial route of the final plan changed 25 nets and routed no held net again.
+[[goal]]
+figure = "nets_rerouted"
+max = 25
 
 # SPARE MAP
 # The map of the fixed layout, each used spare marked with what it serves, goes with the hand-off views.
