@@ -258,7 +258,7 @@ layout-picture: $(FLOW_DIR)/eco.odb
 # SIGN-OFF
 # Release 1.0 from a clean checkout to GDS and the views, its sign-off and the project's own checks, then the
 # release 1.1 ECO on the routed 1.0 database with its own (eco/eco.mk), then each faster grade from synthesis
-# with its own. Each step runs even when an earlier one failed, and the target fails if any did.
+# with its own, then the release 2.2 metal fix on the base's routed database (eco22/eco22.mk). Each step runs even when an earlier one failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--release applies the release bars to all, unless GRADE_SIGNOFF_FLAGS says otherwise for the
 # faster grades, or SIGNOFF_FLAGS_<grade> (defined, even empty) for one of them.
 SIGNOFF_JOBS ?= 8

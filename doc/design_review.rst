@@ -402,3 +402,133 @@ Findings of the release 2.0 review
      - serious
      - with ``setup_view`` set to ``functional`` (the base's setting, off by default), setup repair alone holds ``scan_en`` at 0, design and hold repair keep the layout view, and each step and stage reports the functional worst end
      - the base's stage logs, and the checksums of R15, R18 and R21 in the release run
+
+Release 2.2 change request
+--------------------------
+
+The request for the fail-closed kill was reviewed once against the
+interface, the released cases and their 1.1 patches, the 1.1 ECO's run record,
+the spare scripts and the sign-off command's notes on ``[frozen]``, ECOs and
+spares before it was filed. Each finding is fixed in the request and covered
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - With ``KILL_ALL`` [0] at 1 after a core reset, the released cases that check rules after a sweep, and the error cases that expect a pass after a reload, would get reason 20.
+     - serious
+     - the patched generator writes ``KILL_ALL`` 0 after each sweep where a case checks rules and after each repair where an error case expects a pass, and new cases check the 20 without those writes
+     - the patched cases on the RTL (function checks of ``signoff/exposure_bank_28s_eco.toml``, in CI) and on the netlists (``gatesim``)
+   * - K2
+     - The cycle in which a register write takes effect is not visible at the ports, so the same-cycle meeting of a write and an error cannot be set up from the bench.
+     - serious
+     - the interface states the outcome in port terms, the race case sweeps the write over the request span at many phases, and an assertion in the patched register map holds the same-cycle choice (the error wins)
+     - ``kill_races`` and the assertion in every bench run
+   * - K3
+     - Correcting the 1.1 reset row would make the interface wrong for 1.1 to 2.1, and the 1.1 write row fails on 2.2 because an event in flight can set [0] again after ``reg_ack`` of a write of 0.
+     - serious
+     - the 1.1 rows stay, marked for releases 1.1 to 2.1, the 2.2 rows are added, and the register map gives the reset value per release
+     - ``kill_races``, ``reset_core`` and ``reset_reg``
+   * - K4
+     - A bound on ``nets_rerouted`` set from the plan would miss the held nets that the router must route again where held wiring shuts in a spare pin.
+     - serious
+     - the bound is set after the first held trial route, and the changed and released nets are listed in the run record
+     - the ``frozen`` figures and ``goals`` of the 2.2 sign-off
+   * - K5
+     - The reach script knows spares by name, so a used spare would count as free and the reach of the free spares would equal the base's.
+     - serious
+     - ``scripts/spare_reach.py --map`` reads the fix's spare map, leaves out the spares marked used and refuses a map that does not fit the DEF
+     - ``make spare-reach-map-fails`` in CI and ``make eco22-spare-reach`` on the final DEF
+   * - K6
+     - DRC draws were to run until every window was reached, mutants on the new logic were to be required though sign-off draws them, an antenna clause named rules that the kit lacks, and the ECO stage's margins were unnamed.
+     - minor
+     - draws are seeds 1 to 8, mutants on the new logic are recorded, the antenna clause is gone, and the margins are 5 ps setup and 6 ps hold
+     - ``make eco22-drc-seeds eco22-drc-windows``, the mutant record in the verification note, and ``make eco22-paths``
+
+Release 2.2 gate-level pass
+---------------------------
+
+The gate-level design in the specification (Release 2.2, Gate-level design)
+was given one reviewer's pass against the RTL, the base's final netlist, the
+spare map, the ASAP7 Liberty functions, the spliced DEF of the fix and the
+flow's own timing of each new path. The pass evaluated every gate of the fix
+over all 512 combinations of its inputs, traced each tapped base net in the
+base netlist, and estimated slews from the slow tables. It ran no timer, gate
+simulation or DRC of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Each gate's function, as wired, equals the RTL's next state of ``kill_all_q``, ``kill_all_error_q``, the clock-gate enable and ``rdata_hold_q[1]`` in every state, and each tapped base net carries the signal that the specification names (``_12243_`` over all 65,536 addresses).
+     - note
+     - none
+     - ``equiv`` and ``gatesim`` of the 2.2 sign-off
+   * - P2
+     - The fix reads the same ``capture_valid`` flop as the RTL, so both bits are set at edge n + 6 and the first killed order is sampled at n + 5.
+     - note
+     - none
+     - ``kill_errors`` and ``workload`` in ``bench`` and ``gatesim``
+   * - P3
+     - A core reset, through the synchronizer or the test bypass, enables the gate, loads 1 into bit 0 and forces 0 into the spare flop's D from any QN. No register port reset reaches the fix.
+     - note
+     - none
+     - ``reset_core`` and ``reset_reg`` in ``gatesim`` from random starts and all ones, and ``make four-state`` on the fixed netlist
+   * - P4
+     - The timing list of the fix was from an earlier plan and had no rows for the rerouted base nets.
+     - must fix
+     - ``eco22/paths.tcl`` times every net of the fix and every net whose pins changed, ties aside, at each corner, and fails below 5 ps of setup or 6 ps of hold. It runs on the final database in ``make eco22-signoff``.
+     - ``make eco22-paths`` (``fix_paths.csv``), and sign-off ``slack``
+   * - P5
+     - The new paths have wide margins (31 ps of FF hold at the least, the spare flop into the next flop's SI), more than the 3.3 ps by which the flow's timer reads the base's FF hold better than sign-off.
+     - note
+     - none
+     - sign-off ``slack`` at every corner and mode
+   * - P6
+     - M6 and V5 change, because every changed net is routed again whole and five of them had M6 wires in the base, while the plan named M1 to M5. Rerouting also lengthened some base nets (``_02078_`` from 19.9 to 38.7 um).
+     - should fix
+     - the plan, the mask list and ``[frozen]`` ``layers`` name M6 and V5 with that cause. Keeping the base wires and routing only new branches was not tried and is listed as open.
+     - ``frozen`` ``layer/*`` items and ``make eco22-mask-list`` (refuses a layer outside the plan)
+   * - P7
+     - Sign-off counted one added cell.
+     - must fix
+     - the spare tie high, which has no connection in the base, is no longer used. Unneeded gate inputs share a net with another input, and ``_43772_`` takes the tie low.
+     - ``frozen`` and ``goals`` (``cells_added`` 0)
+   * - P8
+     - The specification's gate table was from an earlier plan.
+     - should fix
+     - the table and text follow ``eco22/settings.tcl`` as built (``and5_0`` and ``inv_1`` make the enable, a 13 um ENA wire, 28 spare inputs off the ties, M1 untouched in the GDS)
+     - this review of the document
+   * - P9
+     - No check of slew on the fix was seen before sign-off. ``_12243_`` (``NAND3xp33``) is the thinnest driver, at an estimated 78 ps.
+     - should fix
+     - the finish stage already fails on any slew or load violation on the flow's extraction, which refused three earlier plans. The estimate is against the 100 ps limit.
+     - the finish stage of ``make eco22-layout`` and sign-off ``electrical``
+   * - P10
+     - Scan shift is unchanged, but in capture mode ``kill_all_q``, the spare flop and ``rdata_hold_q[1]`` now capture the new logic, so the base's test patterns need those three flops' expected values renewed.
+     - should fix
+     - the integration notes say so
+     - the scan shift check on the fixed netlist in ``make eco22-signoff``
+   * - P11
+     - The 22 um tie-low net that now reaches A2 of ``_43772_``, the XNOR of ``reset_n`` with a term of ``reset_n`` and glitches on the gate enable (held by the clock gate's latch while the clock is low) are acceptable.
+     - note
+     - none
+     - sign-off ``drc`` and the DRC windows of the fix
+   * - P12
+     - The 1.1 ECO's routing and finish scripts were changed for the fix (a further routing call, the fill kept). Their defaults are unchanged.
+     - note
+     - none
+     - the 1.1 ECO's final DEF rebuilt byte for byte (R18's checksum)

@@ -144,6 +144,76 @@ clock net, which lie mostly there. Chains 2, 4, 6, 8, 10, 12, 14 and 15 shift
 out the complement of what was shifted in. Test patterns of
 release 2.0 do not fit it.
 
+Release 2.2: the fail-closed kill as a metal fix
+------------------------------------------------
+
+Release 2.2 is the base of release 2.1 with one functional change made in
+metal and vias alone: ``KILL_ALL`` fails closed (interface note, Fail-closed
+kill). Every cell of the base keeps its master and place, fill included, so
+the chip's base layers stay as made. ``make eco22-build`` builds it into
+``build/eco22`` from the base's final database and writes its views to
+``build/eco22/views``, with the same files as the base's and the mask list
+``exposure_bank_masks.csv``. The fix changes the masks of M2 to M6 and V1 to
+V5 (``eco22/masks.csv``). Pins, outline, budgets and feed points are the
+base's. Figures come from the fix's sign-off run R39, which was not a release
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.2 (R39)
+     - 2.1 (R27)
+   * - setup, hold slack (SS, TT, FF)
+     - +54.0 ps, +18.4, +10.7, +6.2 ps
+     - +54.0 ps, +17.2, +10.7, +6.2 ps
+   * - placed cells, of which spares, used
+     - 51,502, 1,064, 14
+     - 51,502, 1,064, none
+   * - power at SS, static IR drop
+     - 46.02 mW, 1.36%
+     - 45.93 mW, 1.36%
+
+Software of release 2.2 starts the block as follows:
+
+1. Reset the core, and wait for ``event_ready`` at the end of the sweep.
+2. Load limits and prices.
+3. Write 0 to ``KILL_ALL``. Until then every new order gets reason 20.
+
+Software must let every register request complete before it resets the
+core, because a write that the core completed before the reset is made again
+after the sweep (interface note, Resets). A write of 0 to ``KILL_ALL`` made
+that way releases the kill with no write after the reset.
+
+After an uncorrectable read, ``KILL_ALL`` reads 3 and new orders get reason
+20. Software reads ``ERROR_CAPTURE``, repairs or reloads the row, and then
+writes 0. A row left poisoned sets the kill again at its next read.
+
+A part of release 2.2 reads 1 from ``KILL_ALL`` after a core reset, and a
+part of release 2.1 or earlier reads 0, so software can tell them apart
+before it writes the register.
+
+The fix takes 14 spares: 12 in cluster ``c17`` and an inverter pair in
+``c48``. The spare map of the fixed layout (``eco22/spares.csv``, and
+``exposure_bank_spares.csv`` in the views) marks each used spare with what it
+serves and the rest ``free``. A later fix should note that:
+
+- The spare tie high of a cluster has no connection in the base, so sign-off's
+  ``[frozen]`` check counts it as an added cell once it drives a net. Tie an
+  unneeded gate input to another input of the same gate or to the cluster's
+  tie low instead.
+- The base's decode and register-port gates near x = 80 um, y = 130 um are
+  weak and lie 13 um or more from the nearest cluster. A tap there read over
+  100 ps of slew, so the fix took the address select from an existing buffer
+  instead.
+- ``make eco22-spare-reach`` gives the reach of the free spares on the fixed
+  layout.
+
+In capture mode, ``kill_all_q``, ``rdata_hold_q[1]`` and the spare flop
+``spare_c17_flop_1`` now capture the new logic, so the expected values of
+those three flops in the base's test patterns must be renewed. Scan shift and
+the chains are the base's.
+
 Hand-off views
 --------------
 

@@ -740,8 +740,15 @@ played all eleven runs in the simulator. Each fault failed at least one run:
 At the ports the last fault shows only in the order five cycles after the
 ack. The assertion checks the choice in every run on the RTL.
 
-Not run for release 2.2: gate-level simulation, equivalence, the four-state
-and scan shift simulations and every layout check, because the metal fix's
-layout and netlist are not part of these checks. The time of the CI function
-checks with the two new runs was not measured on a clean clone. The five
-checks of this run took 3.5 minutes with four jobs.
+The whole sign-off of the fixed layout, R39 (fix's run record), ran the same
+checks on the committed patches and added the rest. ``gatesim`` passed all
+eleven runs on the resynthesized netlist and on the fixed layout's netlist
+(22 items), from three random starts and from all ones, so the gate-level
+fix reads ``KILL_ALL`` as 1 after a core reset and kills the event at n + 5.
+``equiv`` proved the fixed layout equal to the patched RTL resynthesized at
+1.1408 ns, and ``rtl`` passed against the patched RTL (6,816 of 7,501 next
+states proved, the rest over 64 random runs of 20,000 cycles). ``make four-state``
+(``build/checks/eco22/four_state``) and ``make scan-shift`` passed on the
+fixed netlist, with the chains of the base (490 to 577 flops on ``clk``, 123
+on ``reg_clk``). The five function checks of CI on this copy took 3.5 minutes
+with four jobs in a trial on the working tree.

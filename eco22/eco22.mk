@@ -102,12 +102,12 @@ ECO22_MAKE = $(MAKE) --no-print-directory GRADE=28s -o $(ECO22_FLOW_DIR)/eco.odb
 	SIGNOFF_CONFIG=$(ECO22_SIGNOFF_CONFIG) SIGNOFF_OUT=build/signoff/$(TOP)_28s_eco DESIGN_JSON=$(ECO22_DESIGN_JSON) \
 	CHECKS_DIR=$(ECO22_CHECKS_DIR) EARLY_DEF=$(ECO22_FINAL_DEF) CHECK_DEF=$(ECO22_FINAL_DEF) \
 	VIEWS_CHECK_DIR=$(ECO22_CHECKS_DIR)/views FOUR_STATE_NETLIST=$(ECO22_FLOW_DIR)/eco.v \
-	VIEWS_EXTRA="$(ECO22_VIEWS_DIR)/$(TOP)_spares.csv $(ECO22_MASKS)" LAYOUT_PNG=runs/layout_eco22.png
+	VIEWS_EXTRA="$(ECO22_VIEWS_DIR)/$(TOP)_spares.csv $(ECO22_MASKS)"
 ECO22_CHECKS := trunk-share slvt-share check-floorplan scan-shift four-state grade-rules views-check views-check-fails
 ECO22_SPARE_MAP := eco22/spares.csv
 ECO22_MASK_RECORD := eco22/masks.csv
 
-.PHONY: eco22-build eco22-views eco22-signoff eco22-records eco22-spare-reach eco22-mask-list eco22-picture
+.PHONY: eco22-build eco22-views eco22-signoff eco22-records eco22-spare-reach eco22-mask-list
 
 eco22-build: eco22-sources eco22-synth eco22-layout eco22-gds
 	$(MAKE) --no-print-directory eco22-mask-list
@@ -132,11 +132,9 @@ eco22-records: $(ECO22_FLOW_DIR)/eco.odb eco22-mask-list
 	cp $(ECO22_FLOW_DIR)/final.spares.csv $(ECO22_SPARE_MAP)
 	cp $(ECO22_MASKS) $(ECO22_MASK_RECORD)
 
+# It reads the spare map of the hand-off views, so that a map that does not fit the final DEF is refused.
 eco22-spare-reach: $(ECO22_FLOW_DIR)/eco.odb
-	@$(ECO22_MAKE) spare-reach SPARE_MAP_USED=$(ECO22_FLOW_DIR)/final.spares.csv SPARE_REACH_FLAGS=--figures
-
-eco22-picture: $(ECO22_FLOW_DIR)/eco.odb
-	$(ECO22_MAKE) layout-picture
+	@$(ECO22_MAKE) spare-reach SPARE_MAP_USED=$(ECO22_VIEWS_DIR)/$(TOP)_spares.csv SPARE_REACH_FLAGS=--figures
 
 # MASKS
 # Every layer whose shapes differ from the base's goes on the list for the fab, and only the plan's may.

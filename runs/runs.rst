@@ -361,6 +361,12 @@ are the functional view's; the layout view, which times ``scan_en`` at the core 
 whole sign-off passed every check and recorded its figures. R30 is the release run of release 2.1, which
 rebuilt R15's, R18's, R21's and R27's layouts byte for byte (record of the release runs).
 
+R31 to R39 start from R27's routed database and run the release 2.2 fix stages (``make eco22-layout``). They
+route only the changed nets, with every other wire held, and place no cell, so they have no row above: their
+slack, cells and area are R27's within 0.1 ps and unchanged. The fix's run record gives each plan and why it
+was refused. R39 is the whole sign-off of the fix (``make eco22-signoff`` with ``--record``), which recorded
+its figures into ``signoff.csv``.
+
 R1's ECO timed its routed design without wires, because the extraction never reached the timer.
 R1's cell area was not printed by the flow of that time, and its log was not kept, so it cannot be given.
 R5's clock tree stage ended at -116.8 ps, which the route stage repaired. R1 to R7 ran the RTL with
@@ -390,6 +396,7 @@ Each run that decided something has a record in this folder:
 - Release 1.1 ECO: firm-wide kill (R16, R17, R18)
 - The 876.56 MHz grade (R20, R21)
 - The 876.56 MHz base with spare cells (R23 to R29)
+- Release 2.2: fail-closed kill as a metal fix (R31 to R39)
 - The release runs (R15, R19, R22, R30)
 
 Cells by stage

@@ -47,6 +47,22 @@ exposure_bank_28s,setup_slack_ns,0.054004
 exposure_bank_28s,synth_cells,38429
 exposure_bank_28s,timed_endpoints,33896
 exposure_bank_28s,wire_length_um,521759
+exposure_bank_28s_eco,bench_cycles,15342
+exposure_bank_28s_eco,bench_events_per_kcycle,500
+exposure_bank_28s_eco,bench_latency_cycles,7
+exposure_bank_28s_eco,cell_area_um2,7168.13
+exposure_bank_28s_eco,core_area_um2,51158.3
+exposure_bank_28s_eco,die_area_um2,58058.7
+exposure_bank_28s_eco,excepted_endpoints,344
+exposure_bank_28s_eco,exceptions,12
+exposure_bank_28s_eco,hold_slack_ns,0.006205
+exposure_bank_28s_eco,max_delays_ns,1.1408
+exposure_bank_28s_eco,period_ns,1.1408
+exposure_bank_28s_eco,power_mw,46.0202
+exposure_bank_28s_eco,setup_slack_ns,0.053991
+exposure_bank_28s_eco,synth_cells,37074
+exposure_bank_28s_eco,timed_endpoints,33898
+exposure_bank_28s_eco,wire_length_um,521898
 exposure_bank_eco,bench_cycles,14324
 exposure_bank_eco,bench_events_per_kcycle,500
 exposure_bank_eco,bench_latency_cycles,7

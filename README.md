@@ -12,7 +12,9 @@ transitions, the clock trunk on M6 and M7).
 The block ships in two grades with the same outline and pins: 805.66 MHz for
 gateways with 25.78 Gb/s lanes (releases 1.0 and 1.1) and 876.56 MHz for
 28.05 Gb/s lanes (release 2.0, and release 2.1, the same grade laid out again
-with spare cells for metal-only fixes).
+with spare cells for metal-only fixes). Release 2.2, a metal-only fix of the
+2.1 base that makes the firm-wide kill fail closed, is signed off on its
+development build and waits for its release run.
 
 ![Routed layout of release 2.1, the 876.56 MHz base with spare cells](runs/layout_28s.png)
 
@@ -33,6 +35,25 @@ checksums.
 | 1.1 | 805.66 MHz | 1.0 with the firm-wide kill `KILL_ALL`, as an ECO on 1.0's routed layout | 4274d71 | R19 |
 | 2.0 | 876.56 MHz | release 1.1's design, a new layout from synthesis at 1.1408 ns | f6ecd14 | R22 |
 | 2.1 | 876.56 MHz | release 2.0 laid out again as a base with 1,064 spare cells, the grid fix and the functional setup view | e16bffe | R30 |
+| 2.2 | 876.56 MHz | 2.1 with `KILL_ALL` failing closed, a metal-only fix from 14 spare cells | not yet released | pending; signed off in R39 on its development build |
+
+Release 2.2 changes `KILL_ALL` so that a core reset sets it and every
+uncorrectable read that `UNCORRECTABLE_COUNT` counts sets it and its new
+error bit [1], so that the gateway stops new orders by itself when its own
+state can't be trusted. The change is made on the routed 2.1 base in metal and
+vias alone: `make eco22-build` connects 14 of the base's spare cells (cluster
+`c17` and an inverter pair of `c48`) from the base's final database and routes
+only the 25 nets whose pins change, with every other wire held, into
+`build/eco22`. Every cell of the base keeps its master and place, fill
+included (sign-off's `[frozen]` `base_layers`), and the GDS differs from the
+base's on M2 to M6 and V1 to V5 alone (`eco22/masks.csv`, written by
+`scripts/mask_list.py`). The RTL, model, cases and testbench changes are
+patches under `eco22/` on top of the 1.1 patches. The
+[specification](doc/specification.rst) (Release 2.2) gives the gate-level
+design, the [interface note](doc/interface.rst) the new behaviour and where it
+meets other requests, the [integration notes](doc/integration.rst) the new
+start-up sequence, and the [fix's run record](runs/eco22_fix.rst) its plans
+and figures.
 
 Release 2.1 is the base that the chip's next tape-out takes, built with
 `make GRADE=28s` into `build/28s`. Its function, period, outline, pins and
@@ -67,10 +88,11 @@ were, each change is a patch under `eco/` that make applies to a copy under
 the 1.0 layout, and only the changed nets are routed. The
 [ECO run record](runs/eco_kill_all.rst) gives its runs.
 
-All four stay buildable from this tree. `make eco` builds release 1.0's
+All five stay buildable from this tree. `make eco` builds release 1.0's
 layout into `build/flow` exactly as R15 did, `make eco-build` the 1.1 ECO
 into `build/eco` with its views, and `make GRADE=28g eco` the 876.56 MHz
-grade into `build/28g`, and `make GRADE=28s eco` the base into `build/28s`.
+grade into `build/28g`, `make GRADE=28s eco` the base into `build/28s`, and
+`make eco22-build` the 2.2 fix into `build/eco22` with its views.
 `make views`, `make GRADE=28g views` and `make GRADE=28s views` write the
 hand-off views.
 [doc/integration.rst](doc/integration.rst) tells a chip team how to place and
@@ -78,38 +100,41 @@ time the block in either grade.
 
 ## Targets and results
 
-Figures are from the release run R30 on commit e16bffe, which rebuilt all
-four products (1.0, 1.1 and 2.0 byte for byte as in R22, and 2.1 as in R27).
+Figures of 1.0 to 2.1 are from the release run R30 on commit e16bffe, which
+rebuilt all four products (1.0, 1.1 and 2.0 byte for byte as in R22, and 2.1
+as in R27). Figures of 2.2 are from R39, the whole sign-off of the fix with
+`--record` on its development build, whose files were committed as they ran
+in the commit that records it.
 Timing is at SS, 0.63 V, 100 C with 5% variation and the
 6% aging derate, and hold also at TT and FF.
 
-| target | limit | 2.1 (876.56 MHz base) | 2.0 (876.56 MHz) | 1.1 (805.66 MHz, ECO) | 1.0 (805.66 MHz) |
-|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS under the release bars | PASS, 31 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks |
-| core clock | 805.66 MHz (1.2412 ns); 876.56 MHz (1.1408 ns) for 2.0 and 2.1 | +54.0 ps at 1.1408 ns | setup slack +83.3 ps at 1.1408 ns | +60.0 ps at 1.2412 ns | +60.2 ps |
-| hold | 0 ps or more, 8 ps uncertainty | +17.2 (SS), +10.7 (TT), +6.2 (FF) ps | +17.9 (SS), +13.5 (TT), +10.6 (FF) ps | +18.6, +10.1, +8.7 ps | +18.6, +10.1, +9.0 ps |
-| setup uncertainty | 37 ps | 37 ps in the constraints | 37 ps in the constraints | same | same |
-| port budgets | event in 500 ps, verdict out 560 ps, register port 5 ns | met in both modes | met in both modes, and at a parent from the Liberty models (`make views-liberty`) | same | same |
-| transition | 100 ps data, 60 ps clock | met; worst data 83.7 ps, 33.8 ps at clock pins | met; worst data 83.4 ps, 32.0 ps at clock pins | met; worst data 96.7 ps, 31.5 ps at clock pins | same as 1.1 |
-| aging derate | 11% late on cells, 16% on SRAMs at SS | in force (`make GRADE=28s grade-rules`) | in force, also in the standalone hand-off constraints (`make grade-rules`, `make views-sdc`) | same | same |
-| latency | 12 cycles at most | 7 cycles, every event | 7 cycles, every event | 7 | 7 |
-| throughput | 500 events per 1,000 cycles | 500.0 (438.3 million) | 500.0 (438.3 million events per second) | 500.0 (403 million) | 500.0 |
-| SLVT share | 28% of cells at most | 11.0% | 10.9% (`make slvt-share`) | 7.1% | 7.1% |
-| clock trunk on M6 and M7 | 90% at least | 99.7% `clk`, 99.8% `reg_clk` | 99.6% `clk`, 99.8% `reg_clk` (`make trunk-share`) | 99.6%, 99.6% | same as 1.1 |
-| static IR drop | 2% per rail | 1.36% (8.6 mV) | 1.93% (12.2 mV) | 1.37% (8.6 mV) | 1.37% |
-| placed instances | about 50,000 | 51,502, of which 1,064 spares | 50,237 | 48,109 | 48,088 |
-| outline and pins | die area 58,600 um2 at most; 52% starting utilization at an aspect of 1.2 | 1.0's outline, pins and pin order | 1.0's outline, pins and pin order (sign-off's `frozen` check) | 58,058.7 um2 (263.52 x 220.32 um), 1.0's | 58,058.7 um2 |
-| routing layers | signals on M1 to M7, power on M8 and M9 | met (`make GRADE=28s check-floorplan`) | met (`make check-floorplan`) | met | met |
-| monitor keep-out | 30 x 30 um south-east, nothing on M1 to M7 | met | met (`make check-floorplan`, `make views-lef`) | met | met |
-| scan | 16 chains of 1,000 flops at most | 15 of 490 to 577 on `clk`, 1 of 123 on `reg_clk`, spare flops included | 15 of 490 or 491 on `clk`, 1 of 118 on `reg_clk` (`make scan-shift`) | 490 to 492, 118 | 490 or 491, 118 |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass, window (8, 14) of the change not drawn | pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | same | same |
-| ECO bounds | cells added at most 24, none removed or moved, at most 64 nets rerouted | not applicable | not applicable | 21 added, 0 removed, 0 moved, 58 rerouted | not applicable |
-| power | none set | 45.93 mW at SS | 45.61 mW at SS | 43.08 mW | 42.96 mW |
+| target | limit | 2.2 (R39, not yet released) | 2.1 (876.56 MHz base) | 2.0 (876.56 MHz) | 1.1 (805.66 MHz, ECO) | 1.0 (805.66 MHz) |
+|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS under the release bars | PASS, 30 checks, not yet under the release bars | PASS, 31 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks |
+| core clock | 805.66 MHz (1.2412 ns); 876.56 MHz (1.1408 ns) for 2.0 and 2.1 | +54.0 ps at 1.1408 ns | +54.0 ps at 1.1408 ns | setup slack +83.3 ps at 1.1408 ns | +60.0 ps at 1.2412 ns | +60.2 ps |
+| hold | 0 ps or more, 8 ps uncertainty | +18.4 (SS), +10.7 (TT), +6.2 (FF) ps | +17.2 (SS), +10.7 (TT), +6.2 (FF) ps | +17.9 (SS), +13.5 (TT), +10.6 (FF) ps | +18.6, +10.1, +8.7 ps | +18.6, +10.1, +9.0 ps |
+| setup uncertainty | 37 ps | same | 37 ps in the constraints | 37 ps in the constraints | same | same |
+| port budgets | event in 500 ps, verdict out 560 ps, register port 5 ns | met in both modes, and at a parent from its models | met in both modes | met in both modes, and at a parent from the Liberty models (`make views-liberty`) | same | same |
+| transition | 100 ps data, 60 ps clock | met; worst data 83.7 ps, 33.8 ps at clock pins | met; worst data 83.7 ps, 33.8 ps at clock pins | met; worst data 83.4 ps, 32.0 ps at clock pins | met; worst data 96.7 ps, 31.5 ps at clock pins | same as 1.1 |
+| aging derate | 11% late on cells, 16% on SRAMs at SS | in force | in force (`make GRADE=28s grade-rules`) | in force, also in the standalone hand-off constraints (`make grade-rules`, `make views-sdc`) | same | same |
+| latency | 12 cycles at most | 7 cycles, every event | 7 cycles, every event | 7 cycles, every event | 7 | 7 |
+| throughput | 500 events per 1,000 cycles | 500.0 | 500.0 (438.3 million) | 500.0 (438.3 million events per second) | 500.0 (403 million) | 500.0 |
+| SLVT share | 28% of cells at most | 11.0% | 11.0% | 10.9% (`make slvt-share`) | 7.1% | 7.1% |
+| clock trunk on M6 and M7 | 90% at least | 99.7% `clk`, 99.8% `reg_clk` | 99.7% `clk`, 99.8% `reg_clk` | 99.6% `clk`, 99.8% `reg_clk` (`make trunk-share`) | 99.6%, 99.6% | same as 1.1 |
+| static IR drop | 2% per rail | 1.36% (8.6 mV) | 1.36% (8.6 mV) | 1.93% (12.2 mV) | 1.37% (8.6 mV) | 1.37% |
+| placed instances | about 50,000 | 51,502, the base's, 14 spares used | 51,502, of which 1,064 spares | 50,237 | 48,109 | 48,088 |
+| outline and pins | die area 58,600 um2 at most; 52% starting utilization at an aspect of 1.2 | the base's (`frozen`) | 1.0's outline, pins and pin order | 1.0's outline, pins and pin order (sign-off's `frozen` check) | 58,058.7 um2 (263.52 x 220.32 um), 1.0's | 58,058.7 um2 |
+| routing layers | signals on M1 to M7, power on M8 and M9 | met | met (`make GRADE=28s check-floorplan`) | met (`make check-floorplan`) | met | met |
+| monitor keep-out | 30 x 30 um south-east, nothing on M1 to M7 | met | met | met (`make check-floorplan`, `make views-lef`) | met | met |
+| scan | 16 chains of 1,000 flops at most | as 2.1 | 15 of 490 to 577 on `clk`, 1 of 123 on `reg_clk`, spare flops included | 15 of 490 or 491 on `clk`, 1 of 118 on `reg_clk` (`make scan-shift`) | 490 to 492, 118 | 490 or 491, 118 |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass, window (8, 14) of the change not drawn | pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | same | same |
+| ECO bounds | cells added at most 24, none removed or moved, at most 64 nets rerouted | metal fix: 0 cells added, removed, moved or resized, 25 nets rerouted (at most 25) | not applicable | not applicable | 21 added, 0 removed, 0 moved, 58 rerouted | not applicable |
+| power | none set | 46.02 mW at SS | 45.93 mW at SS | 45.61 mW at SS | 43.08 mW | 42.96 mW |
 
 ## Status
 
-All four products are signed off. The release run R30 rebuilt release 1.0,
+Releases 1.0 to 2.1 are signed off. The release run R30 rebuilt release 1.0,
 the release 1.1 ECO, the 876.56 MHz grade of release 2.0 and the base of
 release 2.1 from a clean clone of commit e16bffe, and gave SIGNOFF PASS for
 each under the release bars, with no pending row, and every own check and
@@ -117,12 +142,35 @@ view check passed on each. Release 1.0's synthesized netlist and final DEF
 equal R15's byte for byte, the ECO's final DEF R18's, the grade's final DEF
 R21's and the base's final DEF R27's, and the base's spare map equals the
 committed one. The RTL of 1.0 was frozen at commit a26e285 and changed once,
-at commit 22f072c, for a failing test. Releases 1.1, 2.0 and 2.1 change it
-only through `eco/rtl.patch`. The commits after e16bffe change documents,
-CI's list of steps and add the picture of the spare clusters with its
-generator.
+at commit 22f072c, for a failing test. Releases 1.1 to 2.1 change it only
+through `eco/rtl.patch`, and release 2.2 through `eco22/rtl.patch` on top.
+
+Release 2.2 is built and signed off, but not yet released. R39, the whole
+sign-off of the fix on the files of commit 699be37 (with `--record`, so
+without the release bars), gave SIGNOFF PASS with 30 checks, and every own
+and view check passed on the fixed layout. The fix adds, removes, moves and
+resizes no cell, reroutes 25 nets, and changes M2 to M6 and V1 to V5 alone.
+After the fix, release 1.0's final DEF and the 1.1 ECO's were rebuilt equal
+to R15's and R18's. The one clean release run that rebuilds all five products
+and signs each off under the release bars has not been made: it takes over
+four hours, longer than the rest of this working session.
 
 Open, and not part of sign-off:
+
+- Release 2.2's release run (a clean `make signoff SIGNOFF_FLAGS=--release`
+  of all five products) is still to be made, and with it the README's 2.2
+  column from that run and the release table's commit.
+- The fix routes each changed net again whole. Five of them had wires on M6
+  in the base, so M6 and V5 are among the fix's masks, and some base nets
+  grew (`_02078_` from 19.9 to 38.7 um). Keeping the base wires and routing
+  only new branches was not tried.
+- The fix's DRC windows: see the fix's run record for which windows of the
+  fix the sign-off draw and the draws of seeds 1 to 8 reached.
+- In capture mode three flops of the fix capture new logic, so the base's
+  test patterns need their expected values renewed (integration notes).
+- No cluster lies within 13 um of the address decode near (80, 130) um, whose
+  gates are too weak to drive a wire to one; the fix worked round it, and a
+  later fix there will meet the same.
 
 - Paths through the SRAMs, their power and the IR drop rest on the macros'
   typical-only views, derated in place of corner views, so those figures are
@@ -147,8 +195,6 @@ Open, and not part of sign-off:
   the domain's own clock net, and those flops lie mostly in two chains, so
   chain 4 holds 577 flops and chain 5 holds 512, against 490 or 491 in the
   others. The longest chain sets the shift time.
-- No metal fix has been made on the base yet, so sign-off's `base_layers`
-  comparison has not been exercised on it.
 - DRC ran on 125 of the die's 621 windows in each sign-off run, as the
   sign-off command draws them. Of the 19 windows that hold a new cell or a
   rerouted wire of the 1.1 ECO, the sign-off draw and the draws of seeds 1
@@ -204,11 +250,16 @@ Other targets:
 | `make GRADE=28s eco` (and the others) | the same for the 876.56 MHz base with spares, under `build/28s` |
 | `make GRADE=28s spare-reach`, `make spare-reach-fails` | the reach of the spares on the final DEF (`spare-reach-placed` on the placement), and the check refusing a bad placement |
 | `make GRADE=28s spare-map` | copies the spare map of the base's views to `grades/28s/spares.csv` |
-| `make signoff` | release 1.0, the release 1.1 ECO, the 876.56 MHz grade and the base, each from a clean checkout to GDS and views, with its whole sign-off, own checks and view checks (`SIGNOFF_FLAGS=--release` for the release bars; `SIGNOFF_FLAGS_28s` or `GRADE_SIGNOFF_FLAGS` set one grade's or both faster products' flags) |
+| `make signoff` | release 1.0, the release 1.1 ECO, the 876.56 MHz grade, the base and the 2.2 fix, each from a clean checkout to GDS and views, with its whole sign-off, own checks and view checks (`SIGNOFF_FLAGS=--release` for the release bars; `SIGNOFF_FLAGS_28s`, `SIGNOFF_FLAGS_eco22` or `GRADE_SIGNOFF_FLAGS` set one product's or every faster product's flags) |
 | `make layout-signoff` | the same for one grade (`GRADE=28g` or `GRADE=28s` for the faster ones) |
 | `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-build` | the patched copy and its cases, its synthesis, the ECO stages on the routed 1.0 database, and all of them with the GDS and views, under `build/eco` |
 | `make eco-signoff` | the ECO's sign-off and every own and view check on the ECO layout |
 | `make eco-drc-seeds`, `make eco-drc-windows` | further DRC draws on the ECO's GDS, and which draws reached each window of the change |
+| `make eco22-sources`, `make eco22-synth`, `make eco22-layout`, `make eco22-build` | release 2.2: the patched copy and its cases, its synthesis at 1.1408 ns, the metal fix on the base's routed database, and all of them with the GDS, mask list and views, under `build/eco22` |
+| `make eco22-signoff` | the fix's sign-off, every own and view check on the fixed layout, the fix's paths at their margins (`make eco22-paths`) and the reach of the free spares (`make eco22-spare-reach`) |
+| `make eco22-mask-list`, `make mask-list-fails` | the layers whose shapes differ between the base's and the fix's GDS, and the script refusing a changed base layer |
+| `make eco22-records`, `make spare-reach-map-fails` | copy the fix's spare map and mask list to `eco22/`, and the reach check refusing a spare map that does not fit its DEF |
+| `make eco22-drc-seeds`, `make eco22-drc-windows` | further DRC draws on the fix's GDS, and which draws reached each window of the fix |
 | `make views-check`, `make views-check-fails` | read the hand-off views back, and show each check refusing a broken copy |
 | `make scan-shift`, `make four-state`, `make grade-rules` | own checks that the sign-off command does not make |
 | `make trunk-share`, `make slvt-share`, `make check-floorplan` | own layout checks |
