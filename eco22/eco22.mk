@@ -107,7 +107,7 @@ ECO22_CHECKS := trunk-share slvt-share check-floorplan scan-shift four-state gra
 ECO22_SPARE_MAP := eco22/spares.csv
 ECO22_MASK_RECORD := eco22/masks.csv
 
-.PHONY: eco22-build eco22-views eco22-signoff eco22-records eco22-spare-reach eco22-mask-list
+.PHONY: eco22-build eco22-views eco22-signoff eco22-records eco22-spare-reach eco22-mask-list eco22-picture
 
 eco22-build: eco22-sources eco22-synth eco22-layout eco22-gds
 	$(MAKE) --no-print-directory eco22-mask-list
@@ -135,6 +135,12 @@ eco22-records: $(ECO22_FLOW_DIR)/eco.odb eco22-mask-list
 # It reads the spare map of the hand-off views, so that a map that does not fit the final DEF is refused.
 eco22-spare-reach: $(ECO22_FLOW_DIR)/eco.odb
 	@$(ECO22_MAKE) spare-reach SPARE_MAP_USED=$(ECO22_VIEWS_DIR)/$(TOP)_spares.csv SPARE_REACH_FLAGS=--figures
+
+# The fix's corner of the die, with the wires of the changed nets, the used spares and the base cells on those
+# nets, for the run record.
+eco22-picture: $(ECO22_FLOW_DIR)/eco.odb
+	$(PYTHON) scripts/fix_picture.py $(ECO22_FINAL_DEF) --map $(ECO22_SPARE_MAP) --nets $(ECO22_FLOW_DIR)/changed_nets.txt \
+		--lef $(KIT_CELL_LEFS) --area 44 110 104 140 --out runs/fix_eco22.svg
 
 # MASKS
 # Every layer whose shapes differ from the base's goes on the list for the fab, and only the plan's may.

@@ -72,6 +72,12 @@ routing script was given a further call that goes on from the last wires when
 the violations lie between routed nets alone. It did not clear them in four
 calls, and the plan moved off the OAI22.
 
+The fix's corner of the die, with the wires of the 25 changed nets by layer,
+the 14 used spares and the base cells on those nets (``make eco22-picture``,
+written by ``scripts/fix_picture.py``):
+
+.. image:: fix_eco22.svg
+
 Masks and frozen layers
 -----------------------
 
