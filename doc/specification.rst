@@ -1012,7 +1012,8 @@ Nets are named as in the base's final netlist.
    * - ``spare_c17_tie_0``
      - logic 0, the cluster's tie
      - none
-     - A2 of ``_43772_`` and the inputs of the free spares of ``c17``
+     - A2 of ``_43772_``, B of ``spare_c17_aoi21_0`` and the inputs of the
+       free spares of ``c17``
 
 In the base, the enable of ``KILL_ALL``'s clock gate is ``_43772_``, an
 OAI21 with A1 ``_12243_`` (``addr != 0x0210``), A2 ``!write_start`` and B
@@ -1044,7 +1045,7 @@ are the base's. In shift mode its D is not used.
 
 The change moves five existing pins to other nets (A2 and B of ``_43772_``,
 ENA of the clock gate, D of ``kill_all_q`` and D of ``rdata_hold_q[1]``),
-takes seven more existing nets as inputs, and moves 28 spare inputs off the
+takes eight existing nets as inputs, and moves 28 spare inputs off the
 ties of the two clusters. It uses 14 spares, the tie of ``c17`` among them.
 
 The 25 nets whose pins change are routed again, on M2 to M5, with every other

@@ -222,21 +222,18 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's self-test, the sign-off command's function checks (lock,
-design, bench, coverage and mutants) of release 1.0 and of the release 1.1
-ECO on its patched copy, the flow of release 1.0 and of the 876.56 MHz base
-through global placement with its checks of constraints, macros and supplies
-(the base with its spares placed), the equivalence of each placed netlist
-with the RTL, the early sign-off on each placed design, the spare reach on
-the base's placement, and the floorplan, four-state, grade-rule, scan shift,
-trunk-share, SLVT-share and spare-reach checks, each own check also on its
-bad input. With the base's step beside release 2.0's grade step, CI took
-21.5 minutes on a clean clone of commit e16bffe with an empty HOME, at low
-priority beside the release run ("ci: 16 passed, 0 failed"), over the
-20-minute aim. The base's step takes the grade's flow with the base's
-settings, so it now runs in place of the grade's, which stays as
-`make grade-ci-flow`. On commit 66d8236, with the
-base's step in place of the grade's, CI took 16.0 minutes under the same
-conditions ("ci: 15 passed, 0 failed").
+design, bench, coverage and mutants) of release 1.0, of the release 1.1 ECO
+on its patched copy and of release 2.2 on its patched copy, the flow of
+release 1.0 and of the 876.56 MHz base through global placement with its
+checks of constraints, macros and supplies (the base with its spares placed),
+the equivalence of each placed netlist with the RTL, the early sign-off on
+each placed design, the spare reach on the base's placement, and the
+floorplan, four-state, grade-rule, scan shift, trunk-share, SLVT-share,
+spare-reach, spare-map and mask-list checks, each own check also on its bad
+input. On a clean clone of commit 699be37 with an empty HOME, CI took 20.0
+minutes at low priority beside two DRC draws of the fix ("ci: 18 passed, 0
+failed"), at the 20-minute aim. Release 2.0's grade step stays out of CI as
+`make grade-ci-flow`, because the base's step takes the same flow.
 The view checks need a routed layout and a whole sign-off run, so they run in
 `make signoff` rather than in CI.
 
