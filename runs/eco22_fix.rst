@@ -178,8 +178,9 @@ Sign-off
 --------
 
 R39 ran ``make eco22-signoff`` with ``SIGNOFF_FLAGS=--record`` on the files of
-commit 699be37: the fix's layout from R38, its GDS, mask list and views, the
-whole sign-off and every own and view check on the fixed layout::
+commit 699be37: the fix's layout from R38 (final DEF sha256 ``84b3c9e4...``,
+GDS ``a2b92f2b...``), its mask list and views, the whole sign-off and every
+own and view check on the fixed layout::
 
     PASS  frozen       13 of 13 items passed, 277 s
     PASS  equiv        6 of 6 items passed, 305 s

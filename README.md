@@ -16,7 +16,9 @@ with spare cells for metal-only fixes). Release 2.2, a metal-only fix of the
 2.1 base that makes the firm-wide kill fail closed, is signed off on its
 development build and waits for its release run.
 
-![Routed layout of release 2.1, the 876.56 MHz base with spare cells](runs/layout_28s.png)
+![The release 2.2 fix: wires of the 25 changed nets by layer, the 14 used spares and the base cells on those nets, from R38's final DEF](runs/fix_eco22.svg)
+
+![Routed layout of release 2.1, the 876.56 MHz base with spare cells, which release 2.2 keeps but for the fix's metal](runs/layout_28s.png)
 
 ![Routed layout of release 2.0, the 876.56 MHz grade, as R21 and R22 built it](runs/layout_28g.png)
 
