@@ -43,6 +43,9 @@ eco22-gds: $(ECO22_GDS)
 ifneq ($(FLOW_DIR),$(ECO22_BASE_DIR))
 $(ECO22_BASE_DIR)/eco.odb: FORCE
 	@$(MAKE) --no-print-directory GRADE=28s eco
+
+$(ECO22_BASE_DIR)/$(TOP).gds: FORCE
+	@$(MAKE) --no-print-directory GRADE=28s gds
 endif
 
 $(ECO22_FLOW_DIR)/start.odb: $(ECO22_BASE_DIR)/eco.odb
@@ -146,7 +149,7 @@ eco22-picture: $(ECO22_FLOW_DIR)/eco.odb
 # Every layer whose shapes differ from the base's goes on the list for the fab, and only the plan's may.
 ECO22_MASK_LAYERS := M2,M3,M4,M5,M6,V1,V2,V3,V4,V5
 
-eco22-mask-list: $(ECO22_GDS)
+eco22-mask-list: $(ECO22_GDS) $(ECO22_BASE_DIR)/$(TOP).gds
 	@mkdir -p $(ECO22_VIEWS_DIR)
 	@$(MAKE) --no-print-directory mask-list MASK_BASE_GDS=$(ECO22_BASE_DIR)/$(TOP).gds MASK_FIXED_GDS=$(ECO22_GDS) \
 		MASK_ALLOWED=$(ECO22_MASK_LAYERS) MASK_LIST=$(ECO22_MASKS)
