@@ -342,3 +342,25 @@ with 1.0's flow stages from global placement on redone by make, release 1.0's
 final DEF again has the sha256 ``7d771dda...`` of R15 and the 1.1 ECO's final
 DEF ``ab57c198...`` of R18 (``make eco-layout`` at 8 threads, which routed 50
 changed and 8 released nets in 3 attempts, as R18 did).
+
+DRC windows of the fix
+----------------------
+
+The sign-off draw favours windows with many wires, and a fix touches few, so
+the fix's GDS was also drawn with seeds 1 to 8, each run alone with
+``--only drc`` into a folder of its own (``make eco22-drc-seeds``).
+``make eco22-drc-windows`` then states which draws reached each of the 12
+windows of 10 um that hold a used spare or a wire of a changed net. Every
+draw passed with no violation, and every one of the 12 windows was reached,
+by five to nine of the nine draws::
+
+    12 windows of the change, from 14 new cells and 25 rerouted nets
+      (4, 13) at x 39.04 to 48.80, y 124.53 to 134.11: sign-off, seed 2, seed 4, seed 5, seed 6, seed 7 (net92413)
+      (5, 13) at x 48.80 to 58.56, y 124.53 to 134.11: seed 1, seed 2, seed 3, seed 5, seed 6, seed 7, seed 8 (net92413, spare_c17_inv_1_y)
+      (8, 12) at x 78.08 to 87.84, y 114.95 to 124.53: sign-off, seed 2, seed 3, seed 4, seed 5, seed 8 (_02078_, net92413, spare_c48_inv_1_y)
+    DRC WINDOWS: every one of the 12 windows of the change reached by a draw (sign-off, seed 1, seed 2, seed 3, seed 4, seed 5, seed 6, seed 7, seed 8)
+
+No window of the fix is left without a DRC draw. The other windows of the
+fixed layout hold the base's wiring unchanged, which the base's own sign-off
+drew as its command draws them. The seeds ran beside CI and each other, at
+two to four jobs, in 37 to 47 minutes each.

@@ -129,7 +129,7 @@ Timing is at SS, 0.63 V, 100 C with 5% variation and the
 | routing layers | signals on M1 to M7, power on M8 and M9 | met | met (`make GRADE=28s check-floorplan`) | met (`make check-floorplan`) | met | met |
 | monitor keep-out | 30 x 30 um south-east, nothing on M1 to M7 | met | met | met (`make check-floorplan`, `make views-lef`) | met | met |
 | scan | 16 chains of 1,000 flops at most | as 2.1 | 15 of 490 to 577 on `clk`, 1 of 123 on `reg_clk`, spare flops included | 15 of 490 or 491 on `clk`, 1 of 118 on `reg_clk` (`make scan-shift`) | 490 to 492, 118 | 490 or 491, 118 |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass, window (8, 14) of the change not drawn | pass |
+| DRC, LVS | no error beyond a stock block's | pass; all 12 windows of the fix drawn, none failing (sign-off draw and seeds 1 to 8) | pass | pass | pass, window (8, 14) of the change not drawn | pass |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | same | same |
 | ECO bounds | cells added at most 24, none removed or moved, at most 64 nets rerouted | metal fix: 0 cells added, removed, moved or resized, 25 nets rerouted (at most 25) | not applicable | not applicable | 21 added, 0 removed, 0 moved, 58 rerouted | not applicable |
 | power | none set | 46.02 mW at SS | 45.93 mW at SS | 45.61 mW at SS | 43.08 mW | 42.96 mW |
@@ -166,8 +166,6 @@ Open, and not part of sign-off:
   in the base, so M6 and V5 are among the fix's masks, and some base nets
   grew (`_02078_` from 19.9 to 38.7 um). Keeping the base wires and routing
   only new branches was not tried.
-- The fix's DRC windows: see the fix's run record for which windows of the
-  fix the sign-off draw and the draws of seeds 1 to 8 reached.
 - In capture mode three flops of the fix capture new logic, so the base's
   test patterns need their expected values renewed (integration notes).
 - No cluster lies within 13 um of the address decode near (80, 130) um, whose
