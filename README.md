@@ -230,9 +230,9 @@ the equivalence of each placed netlist with the RTL, the early sign-off on
 each placed design, the spare reach on the base's placement, and the
 floorplan, four-state, grade-rule, scan shift, trunk-share, SLVT-share,
 spare-reach, spare-map and mask-list checks, each own check also on its bad
-input. On a clean clone of commit 699be37 with an empty HOME, CI took 20.0
-minutes at low priority beside two DRC draws of the fix ("ci: 18 passed, 0
-failed"), at the 20-minute aim. Release 2.0's grade step stays out of CI as
+input. On a clean clone of commit 536e777 with an empty HOME, CI took 18.4
+minutes on an idle machine ("ci: 18 passed, 0 failed"), and 20.0 minutes on
+commit 699be37 at low priority beside two DRC draws of the fix. Release 2.0's grade step stays out of CI as
 `make grade-ci-flow`, because the base's step takes the same flow.
 The view checks need a routed layout and a whole sign-off run, so they run in
 `make signoff` rather than in CI.
