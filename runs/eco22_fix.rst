@@ -190,8 +190,15 @@ own and view check on the fixed layout::
     SIGNOFF PASS exposure_bank_28s_eco: 30 passed; not applicable: antenna, levels, faults, record
 
 ``record`` is not applicable in a run that records, so R39 wrote the fix's
-rows of ``signoff.csv``. The release bars were not applied in R39, and wait
-for the release run of release 2.2. Every own check passed on the fixed
+rows of ``signoff.csv``. R40 then ran the whole sign-off on the same layout
+with ``--release`` and 12 jobs (``build/signoff/eco22-release-trial``, files of
+commit 536e777, whose flow and configuration are 699be37's)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS exposure_bank_28s_eco: 31 passed; not applicable: antenna, levels, faults
+
+The release run of release 2.2, which rebuilds all five products from a clean
+clone, is still to be made. Every own check passed on the fixed
 layout: trunk share, SLVT share, floorplan (with the base's floorplan), scan
 shift through every chain, four-state, grade rules, the view checks and each
 view check's refusal of its bad copy, the paths of the fix and the reach of

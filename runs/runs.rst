@@ -365,7 +365,7 @@ R31 to R39 start from R27's routed database and run the release 2.2 fix stages (
 route only the changed nets, with every other wire held, and place no cell, so they have no row above: their
 slack, cells and area are R27's within 0.1 ps and unchanged. The fix's run record gives each plan and why it
 was refused. R39 is the whole sign-off of the fix (``make eco22-signoff`` with ``--record``), which recorded
-its figures into ``signoff.csv``.
+its figures into ``signoff.csv``. R40 is the same sign-off under the release bars, which passed.
 
 R1's ECO timed its routed design without wires, because the extraction never reached the timer.
 R1's cell area was not printed by the flow of that time, and its log was not kept, so it cannot be given.
@@ -396,7 +396,7 @@ Each run that decided something has a record in this folder:
 - Release 1.1 ECO: firm-wide kill (R16, R17, R18)
 - The 876.56 MHz grade (R20, R21)
 - The 876.56 MHz base with spare cells (R23 to R29)
-- Release 2.2: fail-closed kill as a metal fix (R31 to R39)
+- Release 2.2: fail-closed kill as a metal fix (R31 to R40)
 - The release runs (R15, R19, R22, R30)
 
 Cells by stage

@@ -37,7 +37,7 @@ checksums.
 | 1.1 | 805.66 MHz | 1.0 with the firm-wide kill `KILL_ALL`, as an ECO on 1.0's routed layout | 4274d71 | R19 |
 | 2.0 | 876.56 MHz | release 1.1's design, a new layout from synthesis at 1.1408 ns | f6ecd14 | R22 |
 | 2.1 | 876.56 MHz | release 2.0 laid out again as a base with 1,064 spare cells, the grid fix and the functional setup view | e16bffe | R30 |
-| 2.2 | 876.56 MHz | 2.1 with `KILL_ALL` failing closed, a metal-only fix from 14 spare cells | not yet released | pending; signed off in R39 on its development build |
+| 2.2 | 876.56 MHz | 2.1 with `KILL_ALL` failing closed, a metal-only fix from 14 spare cells | not yet released | pending; signed off in R39 and, under the release bars, R40 on its development build |
 
 Release 2.2 changes `KILL_ALL` so that a core reset sets it and every
 uncorrectable read that `UNCORRECTABLE_COUNT` counts sets it and its new
@@ -112,7 +112,7 @@ Timing is at SS, 0.63 V, 100 C with 5% variation and the
 
 | target | limit | 2.2 (R39, not yet released) | 2.1 (876.56 MHz base) | 2.0 (876.56 MHz) | 1.1 (805.66 MHz, ECO) | 1.0 (805.66 MHz) |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS under the release bars | PASS, 30 checks, not yet under the release bars | PASS, 31 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks |
+| sign-off | SIGNOFF PASS under the release bars | PASS, 30 checks (R39); under the release bars PASS, 31 checks (R40), on the development build | PASS, 31 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks |
 | core clock | 805.66 MHz (1.2412 ns); 876.56 MHz (1.1408 ns) for 2.0 and 2.1 | +54.0 ps at 1.1408 ns | +54.0 ps at 1.1408 ns | setup slack +83.3 ps at 1.1408 ns | +60.0 ps at 1.2412 ns | +60.2 ps |
 | hold | 0 ps or more, 8 ps uncertainty | +18.4 (SS), +10.7 (TT), +6.2 (FF) ps | +17.2 (SS), +10.7 (TT), +6.2 (FF) ps | +17.9 (SS), +13.5 (TT), +10.6 (FF) ps | +18.6, +10.1, +8.7 ps | +18.6, +10.1, +9.0 ps |
 | setup uncertainty | 37 ps | same | 37 ps in the constraints | 37 ps in the constraints | same | same |
@@ -150,7 +150,9 @@ through `eco/rtl.patch`, and release 2.2 through `eco22/rtl.patch` on top.
 Release 2.2 is built and signed off, but not yet released. R39, the whole
 sign-off of the fix on the files of commit 699be37 (with `--record`, so
 without the release bars), gave SIGNOFF PASS with 30 checks, and every own
-and view check passed on the fixed layout. The fix adds, removes, moves and
+and view check passed on the fixed layout. R40 ran the same sign-off on the
+same layout with `--release` and gave SIGNOFF PASS with 31 checks, the record
+included. The fix adds, removes, moves and
 resizes no cell, reroutes 25 nets, and changes M2 to M6 and V1 to V5 alone.
 After the fix, release 1.0's final DEF and the 1.1 ECO's were rebuilt equal
 to R15's and R18's. The one clean release run that rebuilds all five products
