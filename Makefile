@@ -304,3 +304,4 @@ include eco/cases.mk
 include eco22/sources.mk
 include eco22/eco22.mk
 include tests/masks.mk
+include tests/saturation.mk

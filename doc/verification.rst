@@ -197,13 +197,15 @@ The mutants that survive, each read against the RTL:
 * The enable of a counter's clock gate stuck at 1 clocks the counter in every
   cycle, which changes power but not function.
 * ``count_q != '1`` stuck at 1 in a rule unit removes the saturation of its
-  counter, which only 2^32 rejects would show.
+  counter, which only 2^32 rejects would show at the ports. The unit check
+  ``make counter-saturation`` (Own checks) catches it.
 
 What the testbench does not reach:
 
 * Counter saturation at 2^32. A counter can only be cleared through the
   port, so reaching its top takes 2^32 counted events, over five seconds of
-  core time.
+  core time. The unit check ``make counter-saturation`` covers it below the
+  ports.
 * The SRAM pins. The RTL assertion that no SRAM is enabled in reset is
   checked in every bench run on the RTL, but the mutation check reads the RTL
   with its assertions left out and simulates the flattened mutated design, so
@@ -233,6 +235,16 @@ Own checks
   flops and memories and finds no unknown control output after the resets.
 * ``make grade-rules`` holds the constraints as the sign-off read them to the
   grade's derates and clock transition limit.
+* ``make counter-saturation`` runs the register map alone, with one rule
+  unit as rule 5, in a unit testbench. It forces each of the ten counters of
+  the register map and the rule unit's reject counter to just below the top,
+  counts across it (the two error counters, which add up to 7 a cycle, by
+  each step from 1 to 7 landing on the top, one past it, from one below and
+  from the top), and checks every cycle against a model and through the register
+  read path that each holds at 2^32 - 1, and that a clear returns it to 0. The
+  patches of releases 1.1 and 2.2 leave this logic as it is, and the check also
+  passed on both patched copies. It reaches inside the design by name, so it
+  is a unit check and not part of the testbench.
 
 * ``make views-check`` reads the hand-off views back: the abstract against
   the routed layout, each timing model in a parent against the routed block
@@ -242,7 +254,9 @@ Own checks
 
 Each of these is seen to fail on a bad input (``make scan-shift-fails``,
 ``make four-state-fails``, ``make grade-rules-fails``,
-``make views-check-fails``).
+``make counter-saturation-fails``, ``make views-check-fails``). The bad inputs
+of the saturation check are a rule unit with ``count_q != '1`` stuck at 1, the
+surviving mutant above, and a register map without its carry test.
 
 Release 1.1
 -----------

@@ -5,7 +5,7 @@
 CI_JOBS ?= 8
 CI_STEPS := model-self-test function-checks eco-function-checks ci-flow check-floorplan-fails four-state four-state-fails \
 	grade-rules grade-rules-fails scan-shift scan-shift-fails trunk-share-fails slvt-share-fails base-ci-flow spare-reach-fails \
-	eco22-function-checks spare-reach-map-fails mask-list-fails
+	eco22-function-checks spare-reach-map-fails mask-list-fails counter-saturation counter-saturation-fails
 
 model-self-test:
 	$(PYTHON) model/exposure_model.py

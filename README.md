@@ -209,9 +209,11 @@ Open, and not part of sign-off:
 - The Liberty models' clock-to-output arcs carry no derate, so a parent must
   derate the models as it derates its own cells; the integration notes say
   how.
-- The testbench does not reach counter saturation at 2^32, and three mutants
-  survive in each release (an SRAM enabled while idle or in reset, which no
-  port shows, and a counter clock gate held open);
+- Four mutants survive the testbench in each release: an SRAM enabled while
+  idle or in reset (two), which no port shows, a counter clock gate held open,
+  and a rule counter that wraps, which only 2^32 rejects would show at the
+  ports. A unit check below the ports now covers counter saturation
+  (`make counter-saturation`) and refuses that last mutant;
   [doc/verification.rst](doc/verification.rst) gives the reasons.
 - The gate-level pass over the release 1.1 patch was made on the first routed
   trial, not before the patch was written. Its findings and fixes are in
@@ -231,8 +233,8 @@ checks of constraints, macros and supplies (the base with its spares placed),
 the equivalence of each placed netlist with the RTL, the early sign-off on
 each placed design, the spare reach on the base's placement, and the
 floorplan, four-state, grade-rule, scan shift, trunk-share, SLVT-share,
-spare-reach, spare-map and mask-list checks, each own check also on its bad
-input. On a clean clone of commit 536e777 with an empty HOME, CI took 18.4
+spare-reach, spare-map, mask-list and counter saturation checks, each own
+check also on its bad input. On a clean clone of commit 536e777 with an empty HOME, CI took 18.4
 minutes on an idle machine ("ci: 18 passed, 0 failed"), and 20.0 minutes on
 commit 699be37 at low priority beside two DRC draws of the fix. Release 2.0's grade step stays out of CI as
 `make grade-ci-flow`, because the base's step takes the same flow.
@@ -260,7 +262,7 @@ Other targets:
 | `make eco22-records`, `make spare-reach-map-fails` | copy the fix's spare map and mask list to `eco22/`, and the reach check refusing a spare map that does not fit its DEF |
 | `make eco22-drc-seeds`, `make eco22-drc-windows` | further DRC draws on the fix's GDS, and which draws reached each window of the fix |
 | `make views-check`, `make views-check-fails` | read the hand-off views back, and show each check refusing a broken copy |
-| `make scan-shift`, `make four-state`, `make grade-rules` | own checks that the sign-off command does not make |
+| `make scan-shift`, `make four-state`, `make grade-rules`, `make counter-saturation` | own checks that the sign-off command does not make |
 | `make trunk-share`, `make slvt-share`, `make check-floorplan` | own layout checks |
 
 `build/` is kept outside the repository (a link to a cache folder works), and
