@@ -287,7 +287,7 @@ layout and one in how releases are named.
      - Window (8, 14) of the ECO layout holds a stretch of the rerouted ``net84025`` over ``u_state_ram0``, and the sign-off draw and those of seeds 1 and 2 left it out. ``make eco-drc-windows`` then ran the kit's deck itself on a clip of the window and passed it, which copies a check that the sign-off command makes.
      - serious
      - the project's own run of the deck is removed, further seeds of the sign-off command's DRC group run on the same GDS (``make eco-drc-seeds``), and ``make eco-drc-windows`` states without gating which draws reached each window of the change, naming any window that none reached as not DRC-checked
-     - the DRC draws of R18's sign-off run and seeds 1 to 8 in the ECO run record (DRC windows), which all pass and together reach 18 of the 19 windows, leaving (8, 14) not DRC-checked, and ``make eco-drc-windows-fails``
+     - the DRC draws of R18's sign-off run and seeds 1 to 8 in the ECO run record (DRC windows), which all pass and together reach 18 of the 19 windows, and seed 28 on the release run R41's rebuild of the same layout, which reaches (8, 14) and passes (ECO run record, Seed 28), and ``make eco-drc-windows-fails``
    * - E2
      - The README named the releases by the tags ``v1.0`` and ``v1.1``, which were set only in a working copy, so a clone holds no tag of that name.
      - minor

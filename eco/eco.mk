@@ -135,7 +135,9 @@ eco-function-checks: eco-sources
 # The sign-off deck runs on a draw of the die's windows that favours those with many wires. Other seeds draw
 # other windows, each run alone on the same GDS into a folder of its own. eco-drc-windows states which draws
 # reached each window with a new cell or rerouted wiring, and which window none reached. It gates nothing.
-ECO_DRC_SEEDS := 1 2 3 4 5 6 7 8
+# Seed 28 is the first after 8 whose draw holds window (8, 14), which only a stretch of one rerouted wire over
+# an SRAM touches.
+ECO_DRC_SEEDS := 1 2 3 4 5 6 7 8 28
 ECO_DRC_DRAWS := sign-off $(ECO_DRC_SEEDS)
 drc_draw_folder = build/signoff/$(TOP)_eco$(if $(filter sign-off,$(1)),,_drc_$(1))
 drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --def $(ECO_FINAL_DEF) --gds $(ECO_GDS) \

@@ -157,9 +157,10 @@ eco22-mask-list: $(ECO22_GDS) $(ECO22_BASE_DIR)/$(TOP).gds
 # DRC WINDOWS OF THE FIX
 # As for release 1.1: the sign-off draw and eight seeds on the same GDS, each in a folder of its own, and which
 # of them reached each window that holds a used spare or a rerouted wire.
-ECO22_DRC_DRAWS := sign-off $(ECO_DRC_SEEDS)
+ECO22_DRC_SEEDS := 1 2 3 4 5 6 7 8
+ECO22_DRC_DRAWS := sign-off $(ECO22_DRC_SEEDS)
 eco22_drc_folder = build/signoff/$(TOP)_28s_eco$(if $(filter sign-off,$(1)),,_drc_$(1))
-ECO22_DRC_SEED_TARGETS := $(addprefix eco22-drc-seed-,$(ECO_DRC_SEEDS))
+ECO22_DRC_SEED_TARGETS := $(addprefix eco22-drc-seed-,$(ECO22_DRC_SEEDS))
 
 .PHONY: eco22-drc-seeds eco22-drc-windows $(ECO22_DRC_SEED_TARGETS)
 

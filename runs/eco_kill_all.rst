@@ -203,7 +203,7 @@ nine draw folders and states which draws reached each window of the change::
     NOT DRC-CHECKED: window (8, 14) with net84025, in none of the draws (sign-off, seed 1, seed 2, seed 3, seed 4, seed 5, seed 6, seed 7, seed 8)
     DRC WINDOWS: 18 of 19 windows of the change reached, 1 not DRC-checked
 
-Window (8, 14) was therefore not DRC-checked. It lies over the state SRAM
+Window (8, 14) was therefore not DRC-checked by those draws. It lies over the state SRAM
 ``u_state_ram0`` and holds no cell, only 1.0's wiring on M4 to M8 and a
 stretch of the rerouted ``net84025`` (``reset_n & wdata[0]`` into the ``KILL``
 words and the new flop) on M5 and M6: about 90 route points against 1,590
@@ -228,12 +228,35 @@ all in rules that stock blocks break. That stand-in has been removed, because it
 copied a check that the sign-off command makes (design review, Release 1.1
 review), and its result is not counted as a DRC check of the window.
 
+Seed 28
+~~~~~~~
+
+The release run R41 rebuilt the ECO layout with its final DEF equal to R18's (``ab57c198...``). Its GDS
+has another checksum (``f8a957f4...``), and its library header holds the time it was written, so the
+statement does not join the earlier nine draws with draws on it. On that GDS we started the DRC group with
+seeds 9 to 28, one at a time at 3 jobs, read which windows each draw had written, and stopped every run
+whose draw did not hold window (8, 14) before its deck ran. Seeds 9 to 27 did not hold it, and their decks
+did not run. Seed 28's draw held it, and its deck ran to the end in 19 minutes and passed::
+
+    PASS  drc          3 of 3 items passed, 1159 s
+            note: the deck ran on 125 of the die's 621 windows; --seed draws others
+            note: 58682 markers lie in 15 rules that stock blocks break too, and are not judged
+
+``scripts/drc_windows.py`` on R41's sign-off draw of the ECO layout and seed 28, both on that GDS::
+
+    (8, 14) at x 78.08 to 87.84, y 134.11 to 143.69: seed 28 (net84025)
+    (9, 11) at x 87.84 to 97.60, y 105.37 to 114.95: seed 28 (_14232_)
+    DRC WINDOWS: every one of the 19 windows of the change reached by a draw (sign-off, seed 28)
+
+Window (8, 14) is therefore DRC-checked, with no violation, on the layout of R18 as R41 rebuilt it. Seed 28
+is among the draws of ``make eco-drc-seeds``, and ``make eco-drc-windows`` reads all ten.
+
 Not checked
 -----------
 
 * Window (8, 14), with its stretch of ``net84025`` over ``u_state_ram0``, was
-  in none of the DRC draws (R18's sign-off run and seeds 1 to 8), so it was
-  not DRC-checked.
+  in none of the DRC draws of R18's GDS (R18's sign-off run and seeds 1 to
+  8). Seed 28 drew it on R41's rebuild of the same layout (Seed 28 above).
 * The windows of the ECO layout away from the change hold 1.0's wiring and
   cells unchanged (frozen check), and were drawn as for 1.0, 125 of 621.
 * The gate-level pass over the patch was made on R16, after the patch was

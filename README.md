@@ -129,7 +129,7 @@ Timing is at SS, 0.63 V, 100 C with 5% variation and the
 | routing layers | signals on M1 to M7, power on M8 and M9 | met | met (`make GRADE=28s check-floorplan`) | met (`make check-floorplan`) | met | met |
 | monitor keep-out | 30 x 30 um south-east, nothing on M1 to M7 | met | met | met (`make check-floorplan`, `make views-lef`) | met | met |
 | scan | 16 chains of 1,000 flops at most | as 2.1 | 15 of 490 to 577 on `clk`, 1 of 123 on `reg_clk`, spare flops included | 15 of 490 or 491 on `clk`, 1 of 118 on `reg_clk` (`make scan-shift`) | 490 to 492, 118 | 490 or 491, 118 |
-| DRC, LVS | no error beyond a stock block's | pass; all 12 windows of the fix drawn, none failing (sign-off draw and seeds 1 to 8) | pass | pass | pass, window (8, 14) of the change not drawn | pass |
+| DRC, LVS | no error beyond a stock block's | pass; all 12 windows of the fix drawn, none failing (sign-off draw and seeds 1 to 8) | pass | pass | pass; every window of the change drawn, (8, 14) by seed 28 on R41's rebuild | pass |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | 99.7%, 99.1%; 27 of 30, 19 of 20 | same | same |
 | ECO bounds | cells added at most 24, none removed or moved, at most 64 nets rerouted | metal fix: 0 cells added, removed, moved or resized, 25 nets rerouted (at most 25) | not applicable | not applicable | 21 added, 0 removed, 0 moved, 58 rerouted | not applicable |
 | power | none set | 46.02 mW at SS | 45.93 mW at SS | 45.61 mW at SS | 43.08 mW | 42.96 mW |
@@ -197,15 +197,15 @@ Open, and not part of sign-off:
   the domain's own clock net, and those flops lie mostly in two chains, so
   chain 4 holds 577 flops and chain 5 holds 512, against 490 or 491 in the
   others. The longest chain sets the shift time.
-- DRC ran on 125 of the die's 621 windows in each sign-off run, as the
-  sign-off command draws them. Of the 19 windows that hold a new cell or a
-  rerouted wire of the 1.1 ECO, the sign-off draw and the draws of seeds 1
-  to 8 reach 18. The draw favours windows with many wires, and the last one,
-  (8, 14), holds only a stretch of one rerouted M5 and M6 wire over an SRAM.
-  None of those nine draws reached it, so window (8, 14) of release 1.1 is
-  not DRC-checked. `make eco-drc-seeds` runs those draws, and
-  `make eco-drc-windows` states which of them reached each window of the
-  change. The other windows of the ECO layout hold 1.0's wiring unchanged.
+- DRC runs on 125 of the die's 621 windows in each sign-off run, as the
+  sign-off command draws them, and the draw favours windows with many wires.
+  A fix's sparse windows are therefore drawn with further seeds
+  (`make eco-drc-seeds`, `make eco22-drc-seeds`), and `make eco-drc-windows`
+  and `make eco22-drc-windows` state which draw reached each window of the
+  change. Window (8, 14) of release 1.1, with only a stretch of one rerouted
+  M5 and M6 wire over an SRAM, was reached by none of nine draws on R18's
+  GDS, and by seed 28 on the release run R41's rebuild of that layout, which
+  passed. The other windows of each fixed layout hold its base's wiring.
 - The Liberty models' clock-to-output arcs carry no derate, so a parent must
   derate the models as it derates its own cells; the integration notes say
   how.
