@@ -155,15 +155,15 @@ the chip's base layers stay as made. ``make eco22-build`` builds it into
 ``build/eco22/views``, with the same files as the base's and the mask list
 ``exposure_bank_masks.csv``. The fix changes the masks of M2 to M6 and V1 to
 V5 (``eco22/masks.csv``). Pins, outline, budgets and feed points are the
-base's. Figures come from the fix's sign-off run R39, which was not a release
-run.
+base's. Release 2.2 is commit ce57e3d, and figures come from its release run
+R41, which repeated those of the fix's first sign-off run R39.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 2.2 (R39)
-     - 2.1 (R27)
+     - 2.2 (R41)
+     - 2.1 (R30)
    * - setup, hold slack (SS, TT, FF)
      - +54.0 ps, +18.4, +10.7, +6.2 ps
      - +54.0 ps, +17.2, +10.7, +6.2 ps

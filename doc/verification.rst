@@ -766,3 +766,9 @@ states proved, the rest over 64 random runs of 20,000 cycles). ``make four-state
 fixed netlist, with the chains of the base (490 to 577 flops on ``clk``, 123
 on ``reg_clk``). The five function checks of CI on this copy took 3.5 minutes
 with four jobs in a trial on the working tree.
+
+The release run R41 on commit ce57e3d repeated these checks from a clean
+clone with the same results: bench 15 of 15, coverage 99.7% and 99.1%,
+mutants 27 of 30 and 19 of 20 with the same four survivors, ``gatesim`` 22
+of 22, ``equiv`` and ``rtl`` passing, and ``make four-state`` and
+``make scan-shift`` passing on the fixed netlist.

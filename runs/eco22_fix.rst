@@ -197,9 +197,11 @@ commit 536e777, whose flow and configuration are 699be37's)::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS exposure_bank_28s_eco: 31 passed; not applicable: antenna, levels, faults
 
-The release run of release 2.2, which rebuilds all five products from a clean
-clone, is still to be made. Every own check passed on the fixed
-layout: trunk share, SLVT share, floorplan (with the base's floorplan), scan
+The release run R41 (record of the release runs) rebuilt all five products
+from a clean clone of commit ce57e3d, with the fix's final DEF equal to R38's,
+and repeated this sign-off under the release bars, its 18 recorded figures
+passing against R39's (``record``). Every own check passed on the fixed
+layout in R39 and again in R41: trunk share, SLVT share, floorplan (with the base's floorplan), scan
 shift through every chain, four-state, grade rules, the view checks and each
 view check's refusal of its bad copy, the paths of the fix and the reach of
 the free spares.

@@ -27,6 +27,130 @@ A release is named by its commit. Its release run rebuilt it from a clean clone 
      - 876.56 MHz, base with spare cells
      - e16bffe
      - R30
+   * - 2.2
+     - 876.56 MHz, metal fix of the 2.1 base
+     - ce57e3d
+     - R41
+
+Release 2.2 (R41)
+-----------------
+
+Run R41 is the release run of release 2.2. It was made on a clean clone of commit ce57e3d with an empty
+``build/`` folder, by one command at the pinned 8 threads::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+That rebuilt release 1.0, the release 1.1 ECO, the 876.56 MHz grade of release 2.0 and the base of release
+2.1 as R30 did, and then the 2.2 fix on the base's routed database, with its GDS, mask list and views, its
+whole sign-off under the release bars, every own check, the fix's paths at their margins, the reach of the
+free spares and every view check. It took 138 minutes and exited 0, on a faster machine than R30's.
+
+A first attempt on the same commit, from a clone in a cache folder outside the project's working folder,
+passed release 1.0 and the ECO, but its sign-off found no locked limits beside the clone, so ``lock`` was
+not applicable in both runs (29 checks for the ECO instead of 30). It was stopped during the ECO's view
+checks and is not used. R41 started again from an empty build folder in a clone beside the project, where
+``lock`` compared the locked limits in every sign-off.
+
+Releases 1.0 to 2.1, rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four released layouts came out byte for byte as before, and the base's spare map equals the committed
+``grades/28s/spares.csv``::
+
+    c684f97a50de132eb757658f2f09393c0a2272fc93eb8caf2ba87a312e312a26  synth/exposure_bank.v (R15 to R41)
+    7d771dda9440b559fcb91e1c7ed01062f351a7382cdf77a7b520ca1d09728f54  flow/final.def (R15 to R41)
+    ab57c198e45c6e83c7bf62facc8f64b0ae50c2f6dc25de966e677cd474db8812  eco/flow/final.def (R18 to R41)
+    f95e5402185afa1a31024d6a736c0043de5180674c86aefc4eff83c32b1d2999  28g/flow/final.def (R21, R22, R30, R41)
+    7f130d1d2758b2a8978ed7c2851fe1ffad3422453cb1dc2c8c295b8d0e6910bd  28s/flow/final.def (R27, R30, R41)
+
+Their sign-offs repeated R30's::
+
+    SIGNOFF PASS exposure_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS exposure_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS exposure_bank_28g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS exposure_bank_28s: 31 passed; not applicable: antenna, levels, faults
+
+Every own check and view check passed on all four.
+
+The 2.2 fix
+~~~~~~~~~~~
+
+The fix's stages rebuilt R38's layout on the base that R41 had just built: its final DEF equals R38's and
+R39's (``84b3c9e4...``), and the spare map and mask list that it wrote equal the committed
+``eco22/spares.csv`` and ``eco22/masks.csv`` (sign-off's ``rebuilt``)::
+
+    mask list: pass, 10 layers changed (M2, V1, V2, M3, V3, M4, V4, M5, V5, M6), written to build/eco22/views/exposure_bank_masks.csv
+
+Its sign-off, with the release bars, compared its figures with the record made from R39::
+
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  frozen       13 of 13 items passed, 136 s
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  gatesim      22 of 22 items passed, 522 s
+    PASS  mutants      2 of 2 items passed, 821 s
+    PASS  drc          3 of 3 items passed, 850 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS exposure_bank_28s_eco: 31 passed; not applicable: antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 2.1
+   * - setup slack, func SS, TT, FF
+     - +54.0, +336.9, +393.7 ps at 1.1408 ns
+     - +54.0, +336.5, +393.7 ps
+   * - hold slack, SS, TT, FF
+     - +18.4, +10.7, +6.2 ps
+     - +17.2, +10.7, +6.2 ps
+   * - placed cells, spares used
+     - 51,502, 14 of 1,064
+     - 51,502, none of 1,064
+   * - cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 25 (at most 25)
+     - not applicable
+   * - power at SS, static IR drop
+     - 46.02 mW, 1.36%
+     - 45.93 mW, 1.36%
+   * - least margin on the fix's paths, hold and setup
+     - 31.3 ps at FF, 184.7 ps at SS (margins 6 and 5 ps)
+     - not applicable
+   * - reach of the free spares: whole cluster, ``clk`` and ``reg_clk`` spare flops
+     - 28.7, 26.7, 24.6 um (a figure, not a bar)
+     - 28.7, 26.7, 24.6 um (at most 30)
+   * - coverage, mutants
+     - 99.7%, 99.1%; 27 of 30, 19 of 20
+     - 99.7%, 99.1%; 27 of 30, 19 of 20
+
+Every own check passed on the fixed layout: trunk share 99.7% on ``clk`` and 99.8% on ``reg_clk``, SLVT
+11.0%, the floorplan against the base's, scan shift through all 16 chains (the base's lengths), four-state
+on the patched RTL and the fixed netlist, the grade rules, the 23 nets of the fix timed at SS, TT and FF
+(``fix_paths.csv``, 138 rows, as in R39), and the reach of the 1,050 free spares read from the fix's spare
+map. Every view check passed on its views, each refusing its bad inputs. The views of release 2.2, from
+``build/eco22/views``::
+
+    commit ce57e3d9a795558121251779b156069b258f39e3
+    71f97e0304f5eb93520557b74be2414bb480eaaac3dffae4d449333978d74ef2  exposure_bank.gds
+    532f22b9b57a1617bcb85bf87f80511318ba444ae9a0ab931292dee528b50f69  exposure_bank.lef
+    7b1dfb6b9f995329e47eb9df287d5538f4b6f6d49b9094094f7a5b360e488a9c  exposure_bank.v
+    5688804d7f9a288d2e660d4cdd2aa412f89a6b09e6507bc7d76afa388ac89191  exposure_bank_func_slow.sdc
+    eb7de8c83249875b0faa694ed764b72ee535b07303f001817e02be6f90e866e8  exposure_bank_func_typical.sdc
+    17eb80d4dbd977f8508f92cb230c90b354e9199787e0cf2fdce6b880e032d19c  exposure_bank_func_fast.sdc
+    ee691f1754eb7e76e2f8d983dc059c3df3bfe3fd9c328f2032a37fd1e3bc9418  exposure_bank_shift_slow.sdc
+    b5bd3d21207b0bbe2d629d7c8c03d7760c983a9ece8e24f1f790857f48a078e9  exposure_bank_shift_typical.sdc
+    a55852759c92ca7e6af1446bc843dcb53577f490814c02354e364562dc64db34  exposure_bank_shift_fast.sdc
+    624a060caea2dacb4bf22e36006d21b822817f3924ab10564bdc825394c00c1e  exposure_bank_slow.lib
+    da2d2bb58ce9a7f332f1875ec987bde9af5a8fe4e65e451eccf1e3a1e199f2cf  exposure_bank_slow.spef
+    5a877a45e9d723a624d8882cbc5a7636a78ddffc474a25a8de5481f8a7c05bb2  exposure_bank_fast.lib
+    4b1354b58133fd97b0ab39b391c6ae8fe9a7644e222a7b316d6807438cee9448  exposure_bank_fast.spef
+    a852fe77c5443c448e73b1a83fc087513970a17bf3fefa84de5fed0d51589390  exposure_bank_spares.csv
+    f7f14fd9945b622e58824c1178c284ae51b44e319f20ba7df190b5031355a919  exposure_bank_masks.csv
+
+The GDS holds the time it was written in its library header, so its checksum is this run's alone. The
+commits after ce57e3d change the documents, add the counter saturation check to CI and add seed 28 to the
+ECO's DRC draws (ECO run record, Seed 28), none of which a product's build reads.
 
 Release 2.1 (R30)
 -----------------

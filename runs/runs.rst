@@ -344,6 +344,17 @@ the core clock that the run was built for.
      - 0
      - 51,502
      - 7,168 um2
+   * - R41
+     - 876.56 MHz
+     - release run: R27 rebuilt from a clean clone by ``make signoff``, with releases 1.0, 1.1 and 2.0, and the 2.2 fix on it
+     - ECO
+     - +38.9 ps (functional)
+     - 0 (functional)
+     - +9.5 ps
+     - 238 on 232 edges
+     - 0
+     - 51,502
+     - 7,168 um2
 R16 to R18 start from R15's routed database and run the release 1.1 patch stages (``make eco-layout``).
 Their global routes are incremental or cover the changed nets alone, and report no overflow. The ECO run
 record gives their sign-off results, and R18's whole sign-off run recorded the ECO configuration's
@@ -365,7 +376,9 @@ R31 to R39 start from R27's routed database and run the release 2.2 fix stages (
 route only the changed nets, with every other wire held, and place no cell, so they have no row above: their
 slack, cells and area are R27's within 0.1 ps and unchanged. The fix's run record gives each plan and why it
 was refused. R39 is the whole sign-off of the fix (``make eco22-signoff`` with ``--record``), which recorded
-its figures into ``signoff.csv``. R40 is the same sign-off under the release bars, which passed.
+its figures into ``signoff.csv``. R40 is the same sign-off under the release bars, which passed. R41 is the
+release run of release 2.2, which rebuilt R15's, R18's, R21's and R27's layouts and the fix's R38 layout
+byte for byte, and signed off all five under the release bars (record of the release runs).
 
 R1's ECO timed its routed design without wires, because the extraction never reached the timer.
 R1's cell area was not printed by the flow of that time, and its log was not kept, so it cannot be given.
@@ -397,7 +410,7 @@ Each run that decided something has a record in this folder:
 - The 876.56 MHz grade (R20, R21)
 - The 876.56 MHz base with spare cells (R23 to R29)
 - Release 2.2: fail-closed kill as a metal fix (R31 to R40)
-- The release runs (R15, R19, R22, R30)
+- The release runs (R15, R19, R22, R30, R41)
 
 Cells by stage
 --------------

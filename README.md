@@ -12,9 +12,8 @@ transitions, the clock trunk on M6 and M7).
 The block ships in two grades with the same outline and pins: 805.66 MHz for
 gateways with 25.78 Gb/s lanes (releases 1.0 and 1.1) and 876.56 MHz for
 28.05 Gb/s lanes (release 2.0, and release 2.1, the same grade laid out again
-with spare cells for metal-only fixes). Release 2.2, a metal-only fix of the
-2.1 base that makes the firm-wide kill fail closed, is signed off on its
-development build and waits for its release run.
+with spare cells for metal-only fixes). Release 2.2 is a metal-only fix of the
+2.1 base that makes the firm-wide kill fail closed.
 
 ![The release 2.2 fix: wires of the 25 changed nets by layer, the 14 used spares and the base cells on those nets, from R38's final DEF](runs/fix_eco22.svg)
 
@@ -37,7 +36,7 @@ checksums.
 | 1.1 | 805.66 MHz | 1.0 with the firm-wide kill `KILL_ALL`, as an ECO on 1.0's routed layout | 4274d71 | R19 |
 | 2.0 | 876.56 MHz | release 1.1's design, a new layout from synthesis at 1.1408 ns | f6ecd14 | R22 |
 | 2.1 | 876.56 MHz | release 2.0 laid out again as a base with 1,064 spare cells, the grid fix and the functional setup view | e16bffe | R30 |
-| 2.2 | 876.56 MHz | 2.1 with `KILL_ALL` failing closed, a metal-only fix from 14 spare cells | not yet released | pending; signed off in R39 and, under the release bars, R40 on its development build |
+| 2.2 | 876.56 MHz | 2.1 with `KILL_ALL` failing closed, a metal-only fix from 14 spare cells | ce57e3d | R41 |
 
 Release 2.2 changes `KILL_ALL` so that a core reset sets it and every
 uncorrectable read that `UNCORRECTABLE_COUNT` counts sets it and its new
@@ -102,17 +101,16 @@ time the block in either grade.
 
 ## Targets and results
 
-Figures of 1.0 to 2.1 are from the release run R30 on commit e16bffe, which
-rebuilt all four products (1.0, 1.1 and 2.0 byte for byte as in R22, and 2.1
-as in R27). Figures of 2.2 are from R39, the whole sign-off of the fix with
-`--record` on its development build, whose files were committed as they ran
-in the commit that records it.
+All figures are from the release run R41 on commit ce57e3d, which rebuilt
+all five products from a clean clone (1.0, 1.1, 2.0 and 2.1 byte for byte as
+in R30, and 2.2 as in R38 and R39) and signed each off under the release
+bars.
 Timing is at SS, 0.63 V, 100 C with 5% variation and the
 6% aging derate, and hold also at TT and FF.
 
-| target | limit | 2.2 (R39, not yet released) | 2.1 (876.56 MHz base) | 2.0 (876.56 MHz) | 1.1 (805.66 MHz, ECO) | 1.0 (805.66 MHz) |
+| target | limit | 2.2 (876.56 MHz metal fix) | 2.1 (876.56 MHz base) | 2.0 (876.56 MHz) | 1.1 (805.66 MHz, ECO) | 1.0 (805.66 MHz) |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS under the release bars | PASS, 30 checks (R39); under the release bars PASS, 31 checks (R40), on the development build | PASS, 31 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks |
+| sign-off | SIGNOFF PASS under the release bars | PASS, 31 checks | PASS, 31 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks |
 | core clock | 805.66 MHz (1.2412 ns); 876.56 MHz (1.1408 ns) for 2.0 and 2.1 | +54.0 ps at 1.1408 ns | +54.0 ps at 1.1408 ns | setup slack +83.3 ps at 1.1408 ns | +60.0 ps at 1.2412 ns | +60.2 ps |
 | hold | 0 ps or more, 8 ps uncertainty | +18.4 (SS), +10.7 (TT), +6.2 (FF) ps | +17.2 (SS), +10.7 (TT), +6.2 (FF) ps | +17.9 (SS), +13.5 (TT), +10.6 (FF) ps | +18.6, +10.1, +8.7 ps | +18.6, +10.1, +9.0 ps |
 | setup uncertainty | 37 ps | same | 37 ps in the constraints | 37 ps in the constraints | same | same |
@@ -136,34 +134,24 @@ Timing is at SS, 0.63 V, 100 C with 5% variation and the
 
 ## Status
 
-Releases 1.0 to 2.1 are signed off. The release run R30 rebuilt release 1.0,
-the release 1.1 ECO, the 876.56 MHz grade of release 2.0 and the base of
-release 2.1 from a clean clone of commit e16bffe, and gave SIGNOFF PASS for
-each under the release bars, with no pending row, and every own check and
-view check passed on each. Release 1.0's synthesized netlist and final DEF
-equal R15's byte for byte, the ECO's final DEF R18's, the grade's final DEF
-R21's and the base's final DEF R27's, and the base's spare map equals the
-committed one. The RTL of 1.0 was frozen at commit a26e285 and changed once,
-at commit 22f072c, for a failing test. Releases 1.1 to 2.1 change it only
+Releases 1.0 to 2.2 are signed off. The release run R41 rebuilt release 1.0,
+the release 1.1 ECO, the 876.56 MHz grade of release 2.0, the base of release
+2.1 and the release 2.2 fix from a clean clone of commit ce57e3d in 138
+minutes, and gave SIGNOFF PASS for each of the five under the release bars,
+with no pending row, and every own check and view check passed on each.
+Release 1.0's synthesized netlist and final DEF equal R15's byte for byte,
+the ECO's final DEF R18's, the grade's final DEF R21's, the base's final DEF
+R27's and the fix's final DEF R38's, and the base's and the fix's spare maps
+and the fix's mask list equal the committed ones. The fix adds, removes,
+moves and resizes no cell, reroutes 25 nets, and changes M2 to M6 and V1 to
+V5 alone. The RTL of 1.0 was frozen at commit a26e285 and changed once, at
+commit 22f072c, for a failing test. Releases 1.1 to 2.1 change it only
 through `eco/rtl.patch`, and release 2.2 through `eco22/rtl.patch` on top.
-
-Release 2.2 is built and signed off, but not yet released. R39, the whole
-sign-off of the fix on the files of commit 699be37 (with `--record`, so
-without the release bars), gave SIGNOFF PASS with 30 checks, and every own
-and view check passed on the fixed layout. R40 ran the same sign-off on the
-same layout with `--release` and gave SIGNOFF PASS with 31 checks, the record
-included. The fix adds, removes, moves and
-resizes no cell, reroutes 25 nets, and changes M2 to M6 and V1 to V5 alone.
-After the fix, release 1.0's final DEF and the 1.1 ECO's were rebuilt equal
-to R15's and R18's. The one clean release run that rebuilds all five products
-and signs each off under the release bars has not been made: it takes over
-four hours, longer than the rest of this working session.
+The [record of the release runs](runs/release.rst) gives each run's sign-off
+lines and the checksums of the views.
 
 Open, and not part of sign-off:
 
-- Release 2.2's release run (a clean `make signoff SIGNOFF_FLAGS=--release`
-  of all five products) is still to be made, and with it the README's 2.2
-  column from that run and the release table's commit.
 - The fix routes each changed net again whole. Five of them had wires on M6
   in the base, so M6 and V5 are among the fix's masks, and some base nets
   grew (`_02078_` from 19.9 to 38.7 um). Keeping the base wires and routing
@@ -173,6 +161,10 @@ Open, and not part of sign-off:
 - No cluster lies within 13 um of the address decode near (80, 130) um, whose
   gates are too weak to drive a wire to one; the fix worked round it, and a
   later fix there will meet the same.
+- None of the mutants that sign-off draws on the 2.2 copy lies in the logic
+  that `eco22/rtl.patch` adds. Seven faults planted there by hand were each
+  caught by the testbench, but in scratch runs that are not a committed
+  check (verification notes, Release 2.2).
 
 - Paths through the SRAMs, their power and the IR drop rest on the macros'
   typical-only views, derated in place of corner views, so those figures are
@@ -234,9 +226,9 @@ the equivalence of each placed netlist with the RTL, the early sign-off on
 each placed design, the spare reach on the base's placement, and the
 floorplan, four-state, grade-rule, scan shift, trunk-share, SLVT-share,
 spare-reach, spare-map, mask-list and counter saturation checks, each own
-check also on its bad input. On a clean clone of commit 536e777 with an empty HOME, CI took 18.4
-minutes on an idle machine ("ci: 18 passed, 0 failed"), and 20.0 minutes on
-commit 699be37 at low priority beside two DRC draws of the fix. Release 2.0's grade step stays out of CI as
+check also on its bad input. On a clean clone of commit 4f6d463 with an empty HOME, CI took 9
+minutes at low priority beside the release run R41 ("ci: 20 passed, 0
+failed"), on a faster machine than the 18.4 minutes of commit 536e777. Release 2.0's grade step stays out of CI as
 `make grade-ci-flow`, because the base's step takes the same flow.
 The view checks need a routed layout and a whole sign-off run, so they run in
 `make signoff` rather than in CI.
