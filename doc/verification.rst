@@ -220,6 +220,103 @@ What the testbench does not reach:
   next one is visible, but which edge took a request that was held through
   the release is not.
 
+Review draws of mutants
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws its 30 mutants, and 20 in control logic, with one fixed seed,
+and ``--seed`` draws others for a review. After the release run R41 we ran the
+mutation check alone with seeds 1 to 8 on the release 2.2 copy and seeds 1 to
+4 on release 1.0, each on R41's build and into a folder of its own
+(``signoff run ... --only mutants --seed N``). The bars are 26 of 30 and 14 of
+20. Four of the eight draws on 2.2 and two of the four on 1.0 miss the first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - 2.2, all
+     - 2.2, control
+     - 1.0, all
+     - 1.0, control
+   * - sign-off draw (R41)
+     - 27 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+   * - 1
+     - 25 of 30, missed
+     - 16 of 20
+     - 25 of 30, missed
+     - 17 of 20
+   * - 2
+     - 25 of 30, missed
+     - 20 of 20
+     - 24 of 30, missed
+     - 20 of 20
+   * - 3
+     - 27 of 30
+     - 17 of 20
+     - 27 of 30
+     - 15 of 20
+   * - 4
+     - 26 of 30
+     - 15 of 20
+     - 26 of 30
+     - 15 of 20
+   * - 5
+     - 26 of 30
+     - 18 of 20
+     - not run
+     - not run
+   * - 6
+     - 27 of 30
+     - 18 of 20
+     - not run
+     - not run
+   * - 7
+     - 25 of 30, missed
+     - 19 of 20
+     - not run
+     - not run
+   * - 8
+     - 22 of 30, missed
+     - 20 of 20
+     - not run
+     - not run
+
+So the testbench meets the mutant bars on the sign-off draw, but not on
+every draw, and the margin of the sign-off draw (27 of 30) is not typical of
+the testbench. One drawn mutant of the eight draws on 2.2 lies in the logic
+that ``eco22/rtl.patch`` adds (seed 6: ``capture_valid`` stuck at 0 in the
+error kill's register), and it was caught.
+
+The 51 survivors of the eight draws on 2.2 were read, not each proved or
+classified. About a quarter are of the kinds listed above, or change only
+power or test mode: clock gate enables and SRAM chip enables stuck at 1, an
+extra symbol read, ``test_mode`` stuck at 0. Among the rest are values that
+the cases do not reach and that a port would show:
+
+* single bits of counters and limit registers stuck or inverted
+  (``g_rule[7]`` count bit 9, ``g_counter[5]`` bit 18, ``g_margin[13]``
+  margin bit 16, ``g_margin[14]`` bit 32, ``g_kill[5]`` kill bit 25 stuck at
+  1, one ``RULE_SHIFT`` bit)
+* the clear of ``REASON_COUNT`` 14, the clear logic of ``REASON_COUNT`` 4 and
+  16, the reset term of two rule counters' clock gates, and the writes of
+  per-account kill word 10
+* bit 24 of the notional multiplier's first partial sum, the saturation of a
+  shifted limit (``|shifted[62:41]``), the reject of one rule in the verdict
+  merge
+* single data and syndrome bits of the SECDED decoders of the state, symbol,
+  limit and position tables, which the injected errors do not cover bit by
+  bit
+* three uncorrectable reads in one cycle (bit 2 of ``uncorrectable_add``),
+  the sweep's short path, one bit of the limit address, a position hazard
+  flag stuck at 1, the reset of the register port's acknowledge synchronizer
+
+These are gaps of the testbench, which releases 1.0 to 2.2 share, and are
+open. The released testbench is locked, so closing them needs cases in a
+patch of a later release.
+
 A four-state simulation that holds ``rst_n`` low from time zero, with no
 falling edge, fires the no-SRAM-in-reset assertion of ``table_access`` at the
 first clock edge, because the reset synchronizer's output is still unknown

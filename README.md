@@ -161,10 +161,19 @@ Open, and not part of sign-off:
 - No cluster lies within 13 um of the address decode near (80, 130) um, whose
   gates are too weak to drive a wire to one; the fix worked round it, and a
   later fix there will meet the same.
+- The testbench meets the mutant bars (26 of 30, 14 of 20) on the sign-off
+  command's own draw, 27 of 30 and 19 of 20 in every release, but not on
+  every draw: review draws with seeds 1 to 8 on the 2.2 copy caught 22 to 27
+  of 30, missing the first bar on four seeds, and seeds 1 to 4 on release 1.0
+  missed it on two. Most survivors are values that the cases do not reach,
+  such as single counter, limit and kill bits and single SECDED bits. These
+  are open gaps of the testbench that every release shares
+  ([doc/verification.rst](doc/verification.rst), Review draws of mutants).
 - None of the mutants that sign-off draws on the 2.2 copy lies in the logic
   that `eco22/rtl.patch` adds. Seven faults planted there by hand were each
   caught by the testbench, but in scratch runs that are not a committed
-  check (verification notes, Release 2.2).
+  check (verification notes, Release 2.2). One mutant of the eight review
+  draws fell there, and was caught.
 
 - Paths through the SRAMs, their power and the IR drop rest on the macros'
   typical-only views, derated in place of corner views, so those figures are
@@ -226,9 +235,9 @@ the equivalence of each placed netlist with the RTL, the early sign-off on
 each placed design, the spare reach on the base's placement, and the
 floorplan, four-state, grade-rule, scan shift, trunk-share, SLVT-share,
 spare-reach, spare-map, mask-list and counter saturation checks, each own
-check also on its bad input. On a clean clone of commit 4f6d463 with an empty HOME, CI took 9
-minutes at low priority beside the release run R41 ("ci: 20 passed, 0
-failed"), on a faster machine than the 18.4 minutes of commit 536e777. Release 2.0's grade step stays out of CI as
+check also on its bad input. On a clean clone of commit 7b4c635 with an empty HOME, CI took 10.1
+minutes on an idle machine ("ci: 20 passed, 0 failed"), a faster machine
+than the one on which commit 536e777 took 18.4 minutes. Release 2.0's grade step stays out of CI as
 `make grade-ci-flow`, because the base's step takes the same flow.
 The view checks need a routed layout and a whole sign-off run, so they run in
 `make signoff` rather than in CI.
