@@ -187,7 +187,9 @@ that way releases the kill with no write after the reset.
 
 After an uncorrectable read, ``KILL_ALL`` reads 3 and new orders get reason
 20. Software reads ``ERROR_CAPTURE``, repairs or reloads the row, and then
-writes 0. A row left poisoned sets the kill again at its next read.
+writes 0. For a position set, whose capture names no way, software rewrites
+both ways from its own record of the positions on that set. A row left
+poisoned sets the kill again at its next read.
 
 A part of release 2.2 reads 1 from ``KILL_ALL`` after a core reset, and a
 part of release 2.1 or earlier reads 0, so software can tell them apart

@@ -283,8 +283,9 @@ its quantity.
 
 A new order for an account and symbol that has no way takes the lowest-numbered
 free way of its set, or is rejected with reason 21 when both are taken. An ack,
-fill or cancel with no way is rejected with reason 22. After the update, a way
-whose net position and open quantities are all zero is freed.
+fill or cancel with no way is rejected with reason 22. When both ways hold the
+event's account and symbol, which only a repair can make, way 0 is used. After
+the update, a way whose net position and open quantities are all zero is freed.
 
 An event is rejected for range (23) when any new value would leave its field's
 range (a fill larger than the open quantity, for example), or when a new order
@@ -491,7 +492,7 @@ port reset changes none.
      - ``REPAIR_COMMIT``
      - W
      -
-     - [9:0] account or set, [12] way, [15] table (0 account state, 1 position way)
+     - [8:0] account or [9:0] set, [12] way, [15] table (0 account state, 1 position way)
    * - 0x0200 + w
      - ``KILL`` w
      - RW
@@ -605,8 +606,8 @@ and counted in ``CORRECTED_COUNT``. An uncorrectable read is counted in
 the state row, the limit row, each way of the position set and the symbol row,
 also when the hazard window then replaces the row. When one event reads
 several uncorrectable codewords, ``ERROR_CAPTURE`` takes the first in the
-order state, limits, positions, symbols. Reads made by a repair command are
-neither counted nor captured.
+order state, limits, positions, symbols. A later uncorrectable read replaces
+the capture. Reads made by a repair command are neither counted nor captured.
 
 From release 2.2 every uncorrectable read that is counted also sets
 ``KILL_ALL`` (Firm-wide kill).
@@ -619,19 +620,22 @@ uncorrectable. It therefore keeps rejecting events until it is repaired.
 Limit and symbol rows are repaired by loading them again through
 ``LIMIT_COMMIT`` and ``PRICE_COMMIT``. Account state rows and position ways are
 repaired through ``REPAIR_COMMIT``, which writes the staged value with fresh
-check bits. A position repair rewrites one way and keeps the other as it is.
+check bits. A position repair rewrites one way and writes the other back as
+it is, corrected when it has a single-bit error and as the poison word when it
+is uncorrectable.
 
-``INJECT`` flips codeword bit A (when [16] is set) and bit B (when [17] is set)
-of the next write to the chosen table after it is armed, and then clears
-[20]. Bits are numbered in the written word: 0 to 127 for account rows, 0 to
-255 for a position set (way 1 in bits 255:128) and 0 to 77 for a symbol row. A
-bit number beyond the word flips nothing. Event write-backs, scrubs, poison
-write-backs, repairs and commits all count as writes; the initialization sweep
-does not. Note that the window described in the specification keeps the rows
-of the last three commits of each kind, so an error written into a state row
-or position set is first seen by an event that comes after three other events
-that read tables. Every event that reads tables commits both kinds, and a
-repair commits only its own kind.
+``INJECT`` flips codeword bit A (when [16] is set) and bit B (when [17] is
+set) of the next write to the chosen table after it is armed, and then clears
+[20]. When A and B name the same bit, both flips are applied and cancel, so
+the word is written unchanged and [20] still clears. Bits are numbered in the
+written word: 0 to 127 for account rows, 0 to 255 for a position set (way 1 in
+bits 255:128) and 0 to 77 for a symbol row. A bit number beyond the word flips
+nothing. Event write-backs, scrubs, poison write-backs, repairs and commits
+all count as writes; the initialization sweep does not. Note that the window
+described in the specification keeps the rows of the last three commits of
+each kind, so an error written into a state row or position set is first seen
+by an event that comes after three other events that read tables. Every event
+that reads tables commits both kinds, and a repair commits only its own kind.
 
 Where requests meet
 -------------------
@@ -674,7 +678,7 @@ Where requests meet
    * - a write of 0 to ``KILL_ALL`` that a core reset meets (release 2.2)
      - as in Resets: when ``reg_ack`` rises after ``event_ready``, the write that the core had completed before the reset is made again after the sweep and releases the kill that the reset set, with no write after the reset. When ``reg_ack`` rises before ``rst_n`` falls or while it is low, the kill stays set, and in between either can happen
    * - an event and ``REPAIR_COMMIT`` on the same row
-     - the repair is ordered with events: events sampled after ``reg_ack`` rises see the repaired row, earlier events are applied before it, and no update is lost
+     - the repair is ordered with events: events sampled after ``reg_ack`` rises see the repaired row, events sampled before ``reg_req`` rises are applied before it, the order of those between is free, and no update is lost
    * - a scrub or poison write-back and a commit to the same limit or symbol row
      - the commit wins and the pending write-back is dropped
    * - a counter increment and a write that clears the counter in the same cycle
@@ -706,7 +710,9 @@ is low is answered with reason 17 at the normal latency and touches no table.
 A register port reset abandons a request in flight. A write that has already
 reached the core is completed, and its late acknowledge is ignored. A new
 request is not passed to the core until the core has dropped its acknowledge
-of the old one. Events are not affected by the register port reset.
+of the old one. The next request waits until that access is complete, which
+for a ``REPAIR_COMMIT`` that is waiting for a gap in the events means until
+the gap comes. Events are not affected by the register port reset.
 
 With ``test_mode`` low, the earliest transfer that each port takes after its
 reset rises is at the third rising edge of its own clock:

@@ -130,13 +130,14 @@ sign-extended to 42 bits, so none wraps.
 Events that touch tables
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An event sampled while the tables are ready, and not malformed by its fields
-alone, reads its account state row, its limit row, its position set and its
-symbol row, and writes back its state row and position set whatever its
-verdict. The committed row is the updated row when the event is accepted and
-the forwarded old row when it is rejected, so a rejected event never writes
-stale data. An event answered not ready, or malformed by its fields, touches
-no table and commits nothing. A fill or cancel whose product does not fit 40
+An event sampled while the tables are ready, at least two cycles after the
+event before it and not malformed by its fields, reads its account state row,
+its limit row, its position set and its symbol row, and writes back its state
+row and position set whatever its verdict. The committed row is the updated
+row when the event is accepted and the forwarded old row when it is rejected,
+so a rejected event never writes stale data. An event answered not ready,
+malformed by its fields, or sampled one cycle after another touches no table
+and commits nothing. A fill or cancel whose product does not fit 40
 bits is found only once the product is ready, so it reads and writes back its
 rows unchanged.
 
@@ -265,11 +266,14 @@ Scrub of limit and symbol rows
 
 A limit or symbol row that reads with a correctable error is written back
 corrected, and an uncorrectable one is written back as the poison word. The
-write waits in a single pending register for a free cycle of its bank. A
-pending write is dropped when a commit to the same row is made at any time
-from the row's read until the write, because the commit carries newer data. A
-second scrub that arrives while one is pending is dropped too. The row is then
-corrected again, and counted again, when it is next read.
+write waits in a single pending register, shared by limit and symbol rows, for
+a free cycle of its bank. A pending write is dropped when a commit to the same
+row is made at any time from the row's read until the write, because the
+commit carries newer data. A second scrub that arrives while one is pending is
+dropped too, and so is the symbol row's when one event finds both its limit
+row and its symbol row to be written back, since the register takes the limit
+row's. The row is then corrected again, and counted again, when it is next
+read.
 
 Hazard window
 -------------
